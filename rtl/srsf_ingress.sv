@@ -1,0 +1,316 @@
+module srsf_ingress
+  import srsf_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // ru port
+  input  logic [127:0]          ru_axis_tdata,
+  input  logic                  ru_axis_tvalid,
+  output logic                  ru_axis_tready,
+  input  logic                  ru_axis_tlast,
+
+  // control
+  input  logic                  header_hold,
+  output logic [7:0]            section_sym,
+  input  logic                  section_late,
+  input  logic                  section_next,
+  output logic [7:0]            header_sym,
+  input  logic                  header_bank,
+  input  logic                  header_comb,
+  input  logic [1:0]            header_offset,
+  input  logic [9:0]            header_count,
+  output logic                  event_short,
+  output logic                  event_long,
+  output logic                  event_late,
+
+  // slice store
+  input  logic [SLICES-1:0]     slice_used,
+  input  logic [1:0]            free_slice,
+  output logic                  alloc_valid,
+  output logic [31:0]           alloc_tag,
+  output logic                  alloc_bank,
+  output logic                  end_valid,
+  output logic [1:0]            end_slice,
+  output logic                  end_free,
+  output logic [9:0]            end_filled,
+  output logic                  end_short,
+  input  logic                  fill_kill,
+  input  logic                  end_kill,
+  output logic                  wr_valid,
+  output logic [1:0]            wr_slice,
+  output logic                  wr_bank,
+  output logic [WORD_BITS-1:0]  wr_word,
+  output logic [63:0]           wr_data
+);
+
+  typedef enum logic [2:0] {
+    RESET,
+    DISCARD,
+    HEADER,
+    BODY,
+    DROP
+  } port_state_t;
+
+  port_state_t  port_state;
+  port_state_t  port_next;
+  logic         ready_last;
+  logic         ready_other;
+  logic         handshake;
+  logic         compare_valid;
+  logic         compare_next;
+  logic         tlast_ok_next;
+  logic         tlast_late;
+  logic [2:0]   free_count;
+  logic [2:0]   taken;
+  logic         header_ok_next;
+
+  // beat register
+  logic         beat_clk;
+  logic         beat_valid;
+  logic         beat_header;
+  logic         beat_last;
+  logic         beat_late;
+  logic [127:0] beat_data;
+
+  // section being filled
+  logic         section_comb;
+  logic [1:0]   section_offset;
+  logic [9:0]   section_count;
+  logic [1:0]   section_slice;
+  logic         section_killed;
+  logic         section_long;
+  logic [9:0]   kept;
+  logic [31:0]  pending;
+
+  // decimation
+  logic         pack_clk;
+  logic [31:0]  re_first;
+  logic [31:0]  re_second;
+  logic         room;
+  logic         write_now;
+  logic         keep_pending;
+  logic [63:0]  write_data;
+  logic [9:0]   kept_next;
+  logic         long_now;
+
+  // tready waits on a tlast beat until the section may end
+  assign ru_axis_tready = ru_axis_tlast ? ready_last : ready_other;
+  assign handshake = ru_axis_tvalid & ru_axis_tready;
+
+  always_comb begin
+    port_next = port_state;
+    case (port_state)
+      RESET: port_next = DISCARD;
+      DISCARD: begin
+        if (handshake && ru_axis_tlast)
+          port_next = HEADER;
+      end
+      HEADER: begin
+        if (handshake && !ru_axis_tlast)
+          port_next = BODY;
+      end
+      BODY: begin
+        if (handshake && ru_axis_tlast)
+          port_next = HEADER;
+        else if (fill_kill)
+          port_next = DROP;
+      end
+      DROP: begin
+        if (handshake && ru_axis_tlast)
+          port_next = HEADER;
+      end
+    endcase
+  end
+
+  // symbol of the section, or of a header beat waiting at the port
+  always_comb begin
+    if (port_state == HEADER)
+      compare_next = ru_axis_tvalid & ~(handshake & ru_axis_tlast);
+    else
+      compare_next = (port_state == BODY) & ~(handshake & ru_axis_tlast);
+    tlast_ok_next = compare_valid & ~(handshake & ru_axis_tlast) & (section_late | section_next);
+  end
+
+  // a free slice for a header in the next cycle, not counting slices freed meanwhile
+  always_comb begin
+    free_count = '0;
+    for (int slice = 0; slice < SLICES; slice++)
+      free_count = free_count + 3'(~slice_used[slice]);
+    taken = 3'(beat_valid & beat_header) + 3'(handshake & (port_state == HEADER));
+    header_ok_next = (free_count > taken) & ~header_hold;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_state <= RESET;
+      section_sym <= '0;
+      compare_valid <= 1'b0;
+      tlast_late <= 1'b0;
+      ready_last <= 1'b0;
+      ready_other <= 1'b0;
+    end else begin
+      port_state <= port_next;
+      if (port_state == HEADER)
+        section_sym <= ru_axis_tdata[7:0];
+      compare_valid <= compare_next;
+      tlast_late <= section_late;
+      case (port_next)
+        RESET: begin
+          ready_last <= 1'b0;
+          ready_other <= 1'b0;
+        end
+        HEADER: begin
+          ready_last <= header_ok_next & tlast_ok_next;
+          ready_other <= header_ok_next;
+        end
+        BODY: begin
+          ready_last <= tlast_ok_next;
+          ready_other <= 1'b1;
+        end
+        default: begin
+          ready_last <= 1'b1;
+          ready_other <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+  // beat register
+  srsf_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (handshake),
+    .in_reset    (~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= ru_axis_tdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_header <= 1'b0;
+      beat_last <= 1'b0;
+      beat_late <= 1'b0;
+    end else begin
+      beat_valid <= handshake & (port_state != DISCARD);
+      beat_header <= port_state == HEADER;
+      beat_last <= ru_axis_tlast;
+      beat_late <= tlast_late;
+    end
+  end
+
+  // header
+  assign header_sym = beat_data[7:0];
+  assign alloc_valid = beat_valid & beat_header;
+  assign alloc_tag = beat_data[39:8];
+  assign alloc_bank = header_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      section_comb <= 1'b0;
+      section_offset <= '0;
+      section_count <= '0;
+      section_slice <= '0;
+      section_killed <= 1'b0;
+      section_long <= 1'b0;
+      kept <= '0;
+    end else begin
+      if (alloc_valid) begin
+        section_comb <= header_comb;
+        section_offset <= header_offset;
+        section_count <= header_count;
+        section_slice <= free_slice;
+        section_long <= 1'b0;
+        kept <= '0;
+      end else if (beat_valid) begin
+        section_long <= section_long | long_now;
+        kept <= kept_next;
+      end
+      if (alloc_valid)
+        section_killed <= fill_kill;
+      else if (fill_kill)
+        section_killed <= 1'b1;
+    end
+  end
+
+  // decimation to the comb, two res a beat at comb 2 and one at comb 4
+  always_comb begin
+    if (section_comb) begin
+      re_first = beat_data[32*section_offset +: 32];
+      re_second = re_first;
+    end else begin
+      re_first = beat_data[32*section_offset[0] +: 32];
+      re_second = beat_data[32*section_offset[0] + 64 +: 32];
+    end
+    room = kept < section_count;
+    long_now = ~room;
+    if (section_comb) begin
+      keep_pending = room & ~kept[0] & ~beat_last;
+      write_now = room & (kept[0] | beat_last);
+      write_data = kept[0] ? {re_first, pending} : {32'd0, re_first};
+      kept_next = room ? kept + 10'd1 : kept;
+    end else begin
+      keep_pending = 1'b0;
+      write_now = room;
+      write_data = {re_second, re_first};
+      kept_next = room ? kept + 10'd2 : kept;
+    end
+  end
+
+  srsf_clock_gate u_pack_gate (
+    .clk         (clk),
+    .enable      (beat_valid),
+    .in_reset    (~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pack_clk)
+  );
+
+  always_ff @(posedge pack_clk) begin
+    if (keep_pending)
+      pending <= re_first;
+    wr_word <= kept[9:2];
+    wr_bank <= kept[1];
+    wr_slice <= section_slice;
+    wr_data <= write_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      wr_valid <= 1'b0;
+    else
+      wr_valid <= beat_valid & ~beat_header & ~section_killed & write_now;
+  end
+
+  // end of a section
+  assign end_valid = beat_valid & beat_last;
+
+  always_comb begin
+    if (beat_header) begin
+      end_slice = free_slice;
+      end_filled = '0;
+      end_short = 1'b1;
+      end_free = beat_late | end_kill;
+    end else begin
+      end_slice = section_slice;
+      end_filled = kept_next;
+      end_short = kept_next < section_count;
+      end_free = beat_late | section_killed | fill_kill | end_kill;
+    end
+    event_late = end_valid & end_free;
+    event_short = end_valid & ~end_free & end_short;
+    event_long = end_valid & ~end_free & ~beat_header & (section_long | long_now);
+  end
+
+  // tlast and header beats pass only as the rules allow, and a header always finds a free slice
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(ru_axis_tready && ru_axis_tlast && (port_state == HEADER || port_state == BODY))
+    || $past(compare_valid && (section_late || section_next)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(ru_axis_tready && port_state == HEADER) || !$past(header_hold));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !alloc_valid || |(~slice_used));
+
+endmodule
