@@ -1,0 +1,15 @@
+# synthesis
+SYNTH_EXE := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_CMD = $(SYNTH_EXE) $(SYNTH_SCRIPT)
+
+# place and route, also as the stock flow's OPENROAD_EXE
+PNR_EXE := laypnr
+PNR_PATH := $(shell command -v $(PNR_EXE))
+PNR_CMD = $(PNR_PATH) -no_init -threads $(THREADS) -exit
+
+# pictures, which the router draws none of
+PICTURE_EXE := openroad
+PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -threads $(THREADS) -exit
+
+TOOL_VERSIONS = $(SYNTH_EXE) --version; $(PNR_EXE) -version
