@@ -92,7 +92,7 @@ header bits  field
 15:12        missing mask: bit ``r`` set when RU ``r`` took part as zeros
 25:16        RE count ``N``
 26           comb (0 for comb 2, 1 for comb 4)
-28:27        offset
+28:27        offset, as configured (not reduced modulo comb)
 29           configuration bank of the symbol
 31:30        0
 63:32        timing tag of the lowest-numbered RU that delivered the symbol
@@ -181,8 +181,10 @@ valid and every header takes bank 0. A commit writes the boundary
 ``h`` is at or after ``C`` and the other bank otherwise.
 
 A bank is in use while any slice tagged with it is not free, while it is the
-bank that a new header would take (once a header has been accepted since
-reset), and while it is the boundary bank of a pending commit. A commit is
+bank that new headers take (bank 0 before any commit, bank ``B`` after one,
+once a header has been accepted since reset), and while it is the boundary
+bank of a pending commit. While a commit is pending both banks are in use,
+because headers before ``C`` still take the other bank. A commit is
 pending from the write until the symbol ``C`` or a later one has started.
 
 Where requests meet
@@ -253,7 +255,7 @@ port                         dir  width    use
 ``sym_start_present``        in   1        this RU takes part (else it correlates zeros)
 ``sym_release``              in   1        pulse: free the held slice of ``sym_release_sym``
 ``sym_release_sym``          in   8
-``sym_ready``                out  1        a complete slice of ``sym_next`` is held
+``sym_ready``                out  1        a complete slice of ``sym_next`` is ready
 ``sym_ready_bank``           out  1        its bank
 ``sym_ready_tag``            out  32       its timing tag
 ``sym_ready_short``          out  1        it was short (status only)
@@ -287,3 +289,30 @@ port                         dir  width    use
 
 The spine signals (``seq_*``) reach all four partitions in the same cycle, and
 the energies of all four reach the top's energy sum in the same cycle.
+
+Partition latencies
+-------------------
+
+The top relies on these fixed latencies, counted in ``core_clk`` cycles.
+
+=============================================  =========================================================
+event                                          latency
+=============================================  =========================================================
+``cfg_hold`` rises                             a header beat can still be accepted in the next two
+                                               cycles; the top's eight-cycle hold covers them
+``sym_window``, ``sym_next``, ``sym_started``  act on a tlast beat two cycles after they change
+change
+header accepted in cycle ``h``                 shows on ``sym_hdr_*`` and ``sym_fill_*`` at ``h + 2``,
+                                               and takes its bank from ``cfg_bound_*`` as in cycle ``h``
+tlast accepted                                 ``sym_ready`` rises about three cycles later
+``sym_start``                                  no later than the symbol's first ``seq_first`` (the same
+                                               cycle is allowed) and after the previous symbol's last RE
+``seq_last`` of a pass                         lane ``j``'s energy leaves ``15 + j`` cycles later; only
+                                               lanes whose UE is below 64 are sent
+``hold_req_valid``                             ``hold_rsp_valid`` exactly four cycles later
+=============================================  =========================================================
+
+A start with ``sym_start_present`` 0 frees every slice of that symbol,
+complete or not. The rest of a section cut this way is accepted through its
+tlast and discarded, and a late event is raised when that tlast is accepted
+after the start.

@@ -40,10 +40,10 @@ Partition units:
      - four slices, each two ``fakeram_256x64`` banks behind ``srsf_sram_256x64``, with the slice states and descriptors
    * - read path
      - ``srsf_read_path``
-     - reads the slice in correlation one RE a cycle and broadcasts it to every lane, with the matching base-sequence entry
+     - reads the slice in correlation one RE a cycle, forms its product with the conjugate base sequence and broadcasts the product to every lane
    * - lane
      - ``srsf_lane``
-     - product with the conjugate base sequence, rotation by the UE's cyclic shift, coherent window sum, energy (``LANES`` copies)
+     - rotation of the product by the UE's cyclic shift, coherent window sum, energy (``LANES`` copies)
    * - energy out
      - ``srsf_energy_out``
      - the lanes' energies to the top, one a cycle
@@ -116,7 +116,9 @@ Lane
 ~~~~
 
 In pass ``p``, lane ``j`` serves UE ``u = p x LANES + j``. For every RE ``n``
-of the slice (``y``) and base-sequence entry ``x = BSEQ[bank][n]`` it forms:
+of the slice (``y``) and base-sequence entry ``x = BSEQ[bank][n]`` the lane
+input carries the rounded product ``p``, and the lane forms ``r`` and the
+energy:
 
 .. code-block:: text
 
@@ -132,7 +134,10 @@ of the slice (``y``) and base-sequence entry ``x = BSEQ[bank][n]`` it forms:
    r_i = (p_i C + p_q S + 2^13) >>> 14         (20 bits, never saturates)
    r_q = (p_q C - p_i S + 2^13) >>> 14
 
-so the product is rotated by ``exp(-j 2 pi n_cs n / n_cs_max)``. This undoes
+so the product is rotated by ``exp(-j 2 pi n_cs n / n_cs_max)``. The
+product ``p`` is the same for every lane, so the read path forms it once,
+after the lane input register, and broadcasts it. Each lane keeps its own
+phase, rotation, window sum and energy. This undoes
 the cyclic shift of 3GPP TS 38.211, section 6.4.1.4.2, where UE ``u``'s
 sequence is ``exp(+j 2 pi n_cs n / n_cs_max)`` times the base sequence, so a
 UE sent with shift ``n_cs`` collects its energy in the lane configured with
@@ -212,7 +217,8 @@ when
 
 * the section is late: a symbol has started since reset and the section's
   symbol is at or before the last started one; its slice is freed, it is
-  counted as late and it takes no further part; or
+  counted once as late (never as short or long) and it takes no further
+  part; or
 * the section's symbol is the one that starts next (``sym_next``) and the start
   window is open.
 
@@ -244,7 +250,8 @@ Schedule
 ~~~~~~~~
 
 A symbol with ``N`` REs and ``U`` UEs takes ``ceil(U / LANES)`` passes of
-``max(N, LANES + 8)`` cycles each. A full-capacity symbol (816 REs,
+``max(N, LANES + 8)`` cycles each. In a pass longer than ``N`` the idle cycles
+come first, so every pass ends on its last RE. A full-capacity symbol (816 REs,
 ``8 x LANES`` UEs) therefore takes 6,528 cycles at 8 lanes. The pass length
 floor keeps energy out and the sorter ahead of very short symbols. A pass's
 energies leave the partition in the ``LANES`` cycles after its last RE has
@@ -322,7 +329,9 @@ core alone        Stops all symbol processing, frees every slice, returns both b
                   the counters and the sequence to their reset values. The RU ports hold ``tready``
                   low while the core is in reset, and afterwards each partition accepts and discards
                   beats up to and including the first ``tlast``, so it restarts on a section
-                  boundary. The DU port sends the abort beat first. The fabric side answers every
+                  boundary. The DU port sends the abort beat first. Power-up
+                  counts as a core reset, so the first section after it is
+                  discarded too. The fabric side answers every
                   core access with ERROR while it sees the core in reset.
 fabric alone      The core keeps running on its committed configuration. An access in flight is
                   abandoned as the interface chapter says, and the slave accepts an access in the
@@ -352,6 +361,9 @@ registers                           reason
                                     its two-cycle latency through a core reset
 crossing's held address, data and   no reset, so that a reset on one side cannot change an access that
 read data                           the other side is using
+core side of the crossing: request  no reset: the core follows the live request during its own reset
+synchronizer and acknowledge        and loads the acknowledge with it, so that the toggles agree when
+                                    the reset ends
 ==================================  ==================================================================
 
 Floorplan

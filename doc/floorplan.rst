@@ -1,0 +1,187 @@
+Floorplan
+=========
+
+The four partitions ``u_ru0`` to ``u_ru3`` stand in a row along the south
+edge of the die, west to east, each R0. The top's band runs along the north
+edge above them and holds the base-sequence table, the sequencer, the energy
+sum, the sorter, the registers, the combiner and the egress with its buffer.
+Strips of 6.48 um on the south, west and east edges hold the top's port
+buffers, and the channels between partitions hold the two pass-through
+stages. The flow's scripts place every macro and pin by query (master name,
+instance pattern or port name) from the settings in ``flow/srsf_ru/config.mk``
+and ``flow/srsf_top/config.mk``, and ``scripts/check_floorplan.py`` holds each
+placed level to this chapter.
+
+The ASAP7 placement site is 0.054 um wide and its rows are 0.27 um high, so
+every edge below lies on that grid.
+
+Partition outline
+-----------------
+
+The partition's core area is the synthesized cell area with scan flops, plus
+the area of the four ``fakeram_256x128`` that the memory release withdrew, at
+62% utilization. Taking the old macros' area keeps the outline from growing
+with the rebank: the eight ``fakeram_256x64`` (16.72 x 42.0 um) cover exactly
+the same 5,618 um2.
+
+=====================================================  ==============
+term                                                   value
+=====================================================  ==============
+synthesized cells, ``LANES`` = 8 (52,331 cells)        7,073 um2
+swap of 5,520 flops to ``SDFH`` scan flops             +402 um2
+cells with scan flops                                  7,476 um2
+four ``fakeram_256x128`` of 16.72 x 84.0 um            5,618 um2
+core area at 62%: (7,476 + 5,618) / 0.62               21,119 um2
+core chosen: 2,069 sites x 700 rows                    111.726 x 189.000 um (21,116 um2, 62.0%)
+die with a 1.08 um margin (four rows) on each side     113.886 x 191.160 um
+=====================================================  ==============
+
+The height of 700 rows is kept from the plan's estimate (114 x 189 um),
+because it holds a column of four banks (168 um) with a full row band of
+10.5 um above and below it, and the width follows from the area. The margin
+keeps the M5 straps off the pin edges.
+
+Partition macros and pins
+-------------------------
+
+The eight banks stand in two columns of four, flush with the west and the
+east core edge and centred in height (the lowest bank at y = 11.616 um). The
+banks of a slice lie one above the other: slices 0 and 1 in the west column,
+slices 2 and 3 in the east column, in the dictionary order of the bank
+instance names. The banks' pins are all on their left edge on M4, so the west
+column is mirrored (MY) and the east column is as drawn (R0), and both face
+the lanes in the middle. Rows keep 2 um from a bank along x and 1 um along y.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+   * - ``ru_axis_tdata`` in bus order, then ``ru_axis_tvalid``, ``ru_axis_tlast`` and ``ru_axis_tready`` together
+     - south
+     - M5
+   * - ``seq_*``, ``hold_*``, ``energy_*``, ``sym_*``, ``cfg_*``, ``rst_n``, ``core_clk``, ``scan_*``
+     - north
+     - M5
+
+The ingress handshake pins stand together because ``ru_axis_tready``
+follows ``ru_axis_tlast`` through a few gates of the ingress. The lanes fill
+the middle, the ingress gathers at the south under the RU pins, and the read
+path settles at the centre between the bank columns.
+
+Top outline
+-----------
+
+================================================  ============================
+term                                              value
+================================================  ============================
+partition                                         113.886 x 191.160 um
+strips south, west and east (120 sites, 24 rows)  6.480 um
+channels between partitions (222 sites)           11.988 um, under the 12 um limit
+width: 2 x 6.480 + 4 x 113.886 + 3 x 11.988       504.468 um
+height at 2:1                                     252.234 um
+band above the partitions                         54.594 um
+core                                              1.08 um inside the die
+================================================  ============================
+
+The partitions stand at x = 6.480, 132.354, 258.228 and 384.102 um, all at
+y = 6.480 um. The band keeps the eight band macros flush with the north core
+edge in two groups of four, each built as two mirrored pairs (MY, R0) whose
+pins face an 8 um channel between them. The base-sequence group ends 20 um
+west of the centre, where the spine starts, and the egress group begins 20 um
+east of it, under the DU pins. The energy sum and sorter sit between the
+groups.
+
+==========================================  ======  ===============================
+ports                                       edge    place
+==========================================  ======  ===============================
+``ruN_axis_*``                              south   under partition N, in order
+``upb_in_*``                                west    along the partition row
+``upb_out_*``                               east    along the partition row
+``ahb_*``                                   north   40 um to 172 um
+clocks, resets, ``scan_*``                  north   192 um to 272 um
+``du_axis_*``                               north   272 um to 464 um
+==========================================  ======  ===============================
+
+Pins of the top are on M7 (north and south) and M6 (west and east).
+
+Pass-through
+------------
+
+The first stage of ``u_passthru`` (its 258 flops whose data come from
+``upb_in_*``) is fenced into the channel between ``u_ru0`` and ``u_ru1``
+(x = 120.366 to 132.354 um), and the second stage into the channel between
+``u_ru2`` and ``u_ru3`` (x = 372.114 to 384.102 um). The three segments of the
+bus are then about 126, 252 and 126 um, and each is one cycle. They cross the
+partitions on M6 and M7, with repeaters in the strips and channels only.
+
+Layers
+------
+
+=======  =====================================================
+layers   use
+=======  =====================================================
+M1, M2   rails, and signals of both levels
+M3-M5    signals of both levels; M5 straps are the partition's supply pins
+M6, M7   top signals, over the partitions too
+M8, M9   the top's power mesh only
+=======  =====================================================
+
+Power grid
+----------
+
+The partition's grid is M1 and M2 rails on every row and M5 straps 0.12 um
+wide, VDD and VSS 0.192 um apart, at a pitch of 2.16 um across the core. The
+straps run over the banks, which take them on their M4 supply pins. The
+straps are the partition's supply pins.
+
+The top's band, channels and strips have the same rails and M5 straps. An M8
+mesh (straps 1.6 um wide, VDD and VSS 5.4 um apart, pitch 10.8 um) and an M9
+mesh (1.6 um, pitch 21.6 um) cover the whole die. Via stacks from M8 land on
+the partitions' M5 straps wherever an M8 strap crosses them, so each
+partition strap is fed every 10.8 um along its length. The partition's own
+IR-drop run is fed only at those points (``power.sources``), so that the drop
+along its straps between stacks counts at that level.
+
+The M8 pitch comes from the partition's 1.0% share of the drop. A strap with
+a uniform load of i per um between feeds L apart drops i r L^2 / 8 at its
+middle. A vectorless estimate of the placed partition at the typical corner
+gives 0.26 W (inputs toggling at 0.1 a cycle, no clock tree yet), so about
+0.37 A at 0.7 V, or 7.2 mA on each of its 52 VDD straps over 189 um. With
+3.9 ohm/um for a 0.12 um M5 strap and L = 10.8 um, the drop is 2.2 mV, or 0.3%
+of the supply, which leaves room for the rails and the clock tree. The figure
+is an estimate until the sign-off power run.
+
+Scan chains
+-----------
+
+Every register is an ``SDFH`` scan flop. The flow swaps each ``DFFHQN`` for
+its twin after the floorplan and stitches the chains after the first global
+placement. Flops are grouped by clock domain and by the net on their clock pin
+(one group for each clock gate), the groups are taken in serpentine order of
+their centres and the flops of a group in serpentine order of their places,
+and the list of each domain is cut into equal chains. No chain ends on a flop
+that samples another domain or ``core_rst_n``.
+
+==========  ======  ====================  ===========  ===============
+level       chains  ports                 scan flops   longest chain
+==========  ======  ====================  ===========  ===============
+partition   8       ``scan_in[7:0]``      5,805        726
+top         12      ``scan_in[43:32]``    14,355       1,297
+==========  ======  ====================  ===========  ===============
+
+At the top, ``scan_in[8r+7:8r]`` and ``scan_out[8r+7:8r]`` connect straight to
+partition r's scan ports, and chain 43 holds the 90 ``fabric_clk`` flops. A
+chain holds at most 1,200 flops, so the top's 11 ``core_clk`` chains can hold
+13,200 flops, fewer than the top has. This is a known miss of the top (see
+the run records).
+
+Threshold voltages
+------------------
+
+LVT is the main flavour and RVT recovers leakage where paths have room.
+Synthesis mixes all three; after the setup repair of placement, SLVT cells with
+the most setup slack go back to LVT until SLVT is at most 24% of the cells,
+each only while its slack stays above 15 ps. ``scripts/check_vt.py`` holds a
+placed level to the specification's 25%.

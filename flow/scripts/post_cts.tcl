@@ -1,0 +1,14 @@
+# port budgets follow the built tree, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+
+# vt mix
+source $::env(PROJECT_DIR)/flow/scripts/vt_cap.tcl
+cap_slvt $::env(SLVT_SHARE) $::env(SLVT_SWAP_MARGIN)
+
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,58 @@
+export PLATFORM = asap7
+export DESIGN_NAME = srsf_ru
+export DESIGN_NICKNAME = srsf_ru
+
+# netlist and constraints
+export SDC_FILE = $(PROJECT_DIR)/$(RU_SDC)
+export FLOW_SDC = $(SDC_FILE)
+export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
+
+# libraries
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/wire_rc.tcl
+
+# floorplan
+export DIE_AREA = 0 0 113.886 191.16
+export CORE_AREA = 1.08 1.08 112.806 190.08
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 1
+export MACRO_PLACE_HALO = 2 1
+export PRE_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/ru_macros.tcl
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/scripts/ru_pins.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/scripts/ru_pdn.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
+# The stock floorplan step repairs timing without wires, which swapped half
+# the cells to RVT; buffers are rebuilt at placement instead.
+export REMOVE_ABC_BUFFERS = 1
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# placement
+export PLACE_DENSITY = 0.70
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
+export MAX_WIRE_LENGTH = 150
+export SLVT_SHARE = 0.24
+# ps of setup slack that a cell swapped back to LVT must keep
+export SLVT_SWAP_MARGIN = 15
+export SKIP_REPORT_METRICS = 1
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# scan chains on scan_in[7:0] and scan_out[7:0]
+export SCAN_CHAINS = 8
+export SCAN_FIRST_BIT = 0

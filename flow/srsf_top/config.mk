@@ -1,0 +1,70 @@
+export PLATFORM = asap7
+export DESIGN_NAME = srsf_top
+export DESIGN_NICKNAME = srsf_top
+
+# netlist and constraints
+export SDC_FILE = $(PROJECT_DIR)/$(TOP_SDC)
+export FLOW_SDC = $(SDC_FILE)
+export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
+
+# libraries, with the placed partition's abstract
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PROJECT_DIR)/$(RU_ABSTRACT)/srsf_ru.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PROJECT_DIR)/$(RU_ABSTRACT)/srsf_ru_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PROJECT_DIR)/$(RU_ABSTRACT)/srsf_ru_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PROJECT_DIR)/$(RU_ABSTRACT)/srsf_ru_fast.lib
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/wire_rc.tcl
+
+# floorplan: 2:1 die, partitions in a row on the south edge
+export DIE_AREA = 0 0 504.468 252.234
+export CORE_AREA = 1.08 1.08 503.388 251.1
+export TOP_STRIP = 6.48
+export TOP_CHANNEL = 11.988
+export TOP_MACRO_CHANNEL = 8
+export TOP_CENTRE_GAP = 40
+export TOP_WEST_MACROS = *bseq*
+export TOP_EAST_MACROS = *egress*
+export TOP_PASSTHRU = u_passthru
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 1
+export MACRO_PLACE_HALO = 2 1
+export PRE_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_macros.tcl
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/scripts/top_pins.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/scripts/top_pdn.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
+# The stock floorplan step repairs timing without wires, which swapped half
+# the cells to RVT; buffers are rebuilt at placement instead.
+export REMOVE_ABC_BUFFERS = 1
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M6
+export IO_PLACER_V = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/tools/passthru_routing.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
+export MAX_WIRE_LENGTH = 150
+export SLVT_SHARE = 0.24
+# ps of setup slack that a cell swapped back to LVT must keep
+export SLVT_SWAP_MARGIN = 15
+export SKIP_REPORT_METRICS = 1
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# scan chains on scan_in[43:32] and scan_out[43:32]; the rest are the partitions'
+export SCAN_CHAINS = 12
+export SCAN_FIRST_BIT = 32
+export SCAN_ASYNC_PORTS = core_rst_n
+
+# power mesh
+export TOP_M8_PITCH = 10.8

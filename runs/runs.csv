@@ -1,0 +1,15 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+001-first-synthesis,synth,-60,,,,,7827
+002-synthesis-effort medium,place,-79.9,-11786.8,19.8,0.098,,7669
+002-synthesis-effort high,place,-26.2,-1927.5,19.9,0.100,,7459
+003-floorplan-repair keep-vt,place,-64.7,-6792.2,10.9,0.099,,7196
+003-floorplan-repair buffers-removed,place,-12.9,-12.9,19.0,0.100,,7347
+004-placement-dont-use all-flavours,place,-16.3,-82.1,18.8,0.099,,7915
+004-placement-dont-use no-slvt,place,-89.5,-20275.0,24.4,0.100,,7585
+005-slvt-cap,place,-16.4,-92.9,,,,
+006-partition-placed plan-outline,place,-17.3,-66.2,19.0,0.098,,
+006-partition-placed derived-outline,place,-13.7,-30.3,18.8,0.099,,8014
+007-port-slew top before,place,-113.4,-14339.3,29.6,,,
+007-port-slew top after,place,-81.4,-6104.7,25.4,,,
+008-both-levels-placed srsf_ru,place,-35.4,-481.0,18.7,0.099,,7588
+008-both-levels-placed srsf_top,place,-33.8,-1935.3,26.4,0.094,,9148

@@ -1,0 +1,10 @@
+export DIE_AREA = 0 0 116.208 191.16
+export CORE_AREA = 1.08 1.08 115.128 190.08
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 1
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export SCAN_CHAINS = 1
+export SCAN_FIRST_BIT = 0
