@@ -47,12 +47,14 @@ port                 dir  width  clock   use
 ``upb_out_last``     out  1      core
 ``scan_en``          in   1              scan shift enable, 0 in function
 ``scan_mode``        in   1              test mode, 0 in function
-``scan_in``          in   44             chain inputs
-``scan_out``         out  44             chain outputs
+``scan_in``          in   48             chain inputs
+``scan_out``         out  48             chain outputs
 ===================  ===  =====  ======  =============================================
 
-``scan_in[8*r+7:8*r]`` and ``scan_out[8*r+7:8*r]`` are t he eight chains of
-partition ``u_ru<r>``, and bits 32 to 43 are the top's own twelve chains.
+``scan_in[8*r+7:8*r]`` and ``scan_out[8*r+7:8*r]`` are the eight chains of
+partition ``u_ru<r>``, and bits 32 to 47 are the top's own sixteen chains.
+Chain 47 holds the ``fabric_clk`` registers and the others the top's
+``core_clk`` registers.
 
 RU ingress format
 -----------------

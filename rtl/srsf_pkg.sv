@@ -14,7 +14,7 @@ package srsf_pkg;
 
   // scan chains
   localparam int RU_CHAINS = 8;
-  localparam int TOP_CHAINS = 12;
+  localparam int TOP_CHAINS = 16;
 
   // egress modes
   localparam logic [1:0] MODE_MERGED = 2'd0;

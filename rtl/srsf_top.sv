@@ -49,8 +49,8 @@ module srsf_top
 
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [43:0]  scan_in,
-  output logic [43:0]  scan_out
+  input  logic [47:0]  scan_in,
+  output logic [47:0]  scan_out
 );
 
   // u-plane pass-through
@@ -848,6 +848,6 @@ module srsf_top
   );
 
   // the top's own chains are stitched in the layout
-  assign scan_out[43:32] = '0;
+  assign scan_out[47:32] = '0;
 
 endmodule

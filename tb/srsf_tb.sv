@@ -60,7 +60,7 @@ module srsf_tb;
   logic [255:0] upb_out_data;
   logic upb_out_valid;
   logic upb_out_last;
-  logic [43:0] scan_out;
+  logic [47:0] scan_out;
 
   // another slave's wait state on the bus
   assign ahb_hready = ahb_hreadyout && !ahb_bus_hold;
@@ -117,7 +117,7 @@ module srsf_tb;
     .upb_out_last(upb_out_last),
     .scan_en(1'b0),
     .scan_mode(1'b0),
-    .scan_in(44'd0),
+    .scan_in(48'd0),
     .scan_out(scan_out)
   );
 
