@@ -25,7 +25,7 @@ work, medium that a requirement is at risk or a large rework would follow.
      - Two banks, each with its own base-sequence set. Every slice is tagged
        with its bank at the header and every unit uses that bank. Writes to a
        bank in use are answered with ERROR.
-     - top bench ``+test=commit``
+     - top bench ``+test=config``
    * - R2
      - The start window admits a second complete symbol, so a narrow symbol
        behind a wide one waits a whole symbol and its decision window grows
@@ -33,20 +33,23 @@ work, medium that a requirement is at risk or a large rework would follow.
      - medium
      - The window opens only when no complete symbol waits, and a tlast is
        accepted only for the symbol that starts next.
-     - top bench ``+test=commit`` (narrow behind wide, every window checked)
+     - top bench ``+test=small`` (narrow behind wide, every window checked)
    * - R3
      - The sizing rule could pick 9 or 10 lanes, giving 80 UEs against
        64-entry tables.
      - medium
      - ``U`` is at most ``min(8 x LANES, 64)`` and LANES is chosen from 3 to 8;
        the RTL still elaborates from 3 to 10.
-     - elaboration and short bench runs at LANES 3 and 10; the sizing record
+     - both benches at LANES 3 and 10 in a copy of the tree with regenerated
+       vectors (not among the committed runs); the sizing record in
+       doc/floorplan.rst
    * - R4
      - Summed energies need 34 bits against a 32-bit key.
      - low
      - Each RU's energy is shifted right by two before the sum; ties rank the
        lower UE first.
-     - model tests; top bench ``+test=selective``
+     - model tests; top bench ``+test=modes``; partition bench
+       ``+test=saturate``
    * - R5
      - The egress buffer's single-port banks get a write and a read in one
        cycle.
@@ -62,7 +65,8 @@ work, medium that a requirement is at risk or a large rework would follow.
      - Slices paired by symbol number; a missing RU is taken as zeros; beats
        up to the first tlast are discarded after reset; short sections are
        padded with zeros and long ones cut, both counted.
-     - top bench ``+test=missing``, ``+test=core_reset``; partition bench
+     - top bench ``+test=sections``, ``+test=core_reset``; partition bench
+       ``+test=sections``, ``+test=reset``
    * - R7
      - A fabric reset during a write clears the held registers while the core
        samples them; a core reset leaves the request raised; an access in the
@@ -71,19 +75,21 @@ work, medium that a requirement is at risk or a large rework would follow.
      - Toggle request and acknowledge, held registers without reset, ERROR
        while the core is in reset, the fabric reset used directly, minimum
        lengths of 16 cycles of each clock.
-     - top bench ``+test=fabric_reset``, ``+test=reset_min``
+     - top bench ``+test=fabric_reset``, ``+test=crossing``,
+       ``+test=powerup``
    * - R8
      - A core reset in mid-packet drops pass-through beats.
      - medium
      - The pass-through stages have no reset (listed exception).
-     - top bench ``+test=core_reset``
+     - top bench, every run (each output beat checked two cycles after its
+       input), and ``+test=core_reset``
    * - R9
      - Very short symbols end passes faster than energy out and the sorter
        take them.
      - medium
      - A pass lasts at least ``LANES + 8`` cycles, and the first insertion of
        a symbol waits for the previous selection.
-     - top bench ``+test=small``
+     - top bench ``+test=small``; partition bench ``+test=small``
    * - R10
      - The kit's macro model ORs each write into the old word and reads X
        while idle.
@@ -104,7 +110,8 @@ work, medium that a requirement is at risk or a large rework would follow.
      - low
      - The launch has its own cycle; the wait counts from the macro's edge;
        the equality of shapes is marked an estimate.
-     - doc/rebank.rst; read-path assertion; partition bench latency check
+     - doc/rebank.rst; read-path assertion; the partition bench's fixed
+       energy latency in every run
    * - R13
      - Testing the partition only in place puts four partition netlists into
        each gate-level run.
@@ -132,7 +139,7 @@ work, medium that a requirement is at risk or a large rework would follow.
      - high
      - The lane rotates by ``exp(-j 2 pi n_cs n / n_cs_max)``. The model is
        tested on input generated from the 3GPP definition.
-     - model tests; partition bench shift case; top bench ``+test=selective``
+     - model tests; partition bench ``+test=shifts``
    * - S2
      - A section that arrives after its symbol timed out never qualifies for
        tlast, so its RU port blocks for good.
@@ -140,7 +147,8 @@ work, medium that a requirement is at risk or a large rework would follow.
      - Sections at or before the last started symbol are accepted through
        tlast, discarded and counted as late; a partial slice of a symbol that
        started without its RU is freed.
-     - top bench ``+test=missing``; partition bench late case
+     - top bench ``+test=sections`` (timeout, then the late section);
+       partition bench ``+test=late``
    * - S3
      - At power-up the toggles start at random and a random access is
        executed; after a core reset alone the fabric waits for ever.
@@ -148,21 +156,21 @@ work, medium that a requirement is at risk or a large rework would follow.
      - The fabric clears its request in reset; the core copies request to
        acknowledge without executing during either reset; requests are issued
        when the toggles match.
-     - top bench ``+test=reset_min``
+     - top bench ``+test=powerup``, ``+test=crossing``
    * - S4
      - Writing the next configuration into the bank that older symbols still
        use changes their settings.
      - high
      - A bank stays in use, and a commit stays pending, until its last tagged
        slice is freed; writes to it are answered with ERROR.
-     - top bench ``+test=commit``
+     - top bench ``+test=config``
    * - S5
      - A commit between the RUs' headers of one symbol gives that symbol two
        configurations.
      - high
      - The top holds headers back while it checks and sets the boundary, and
        refuses a commit for a symbol that any partition has reached.
-     - top bench ``+test=commit``
+     - top bench ``+test=race``
    * - S6
      - A core reset during egress joins two sections at the DU.
      - medium

@@ -87,9 +87,17 @@ Sizing
 ``LANES`` is a constant of ``srsf_pkg``. The RTL elaborates and passes its
 benches for every value from 3 to 10. The sorter and the per-UE tables always
 hold 64 UEs, so the UE count ``U`` is at most ``min(8 x LANES, 64)``, and the
-value chosen for the product lies between 3 and 8. The choice and the cell
-counts that decided it are recorded in the sizing section below once the first
-synthesis has run.
+value chosen for the product lies between 3 and 8.
+
+The first synthesis at the slow corner gave 57,028 cells for a partition at 8
+lanes, about 6,090 for each lane, and 55,629 cells for the top's own logic.
+A partition of 65,000 cells, and 295,000 in all, would need more than 8
+lanes, which the rule above forbids, so ``LANES`` is 8 and the planned size is
+corrected rather than the design padded. With the product formed once in the
+read path and registers kept as written, a later synthesis gave 51,432 cells a
+partition and 44,428 for the top, about 250,000 in all (the synthesis record
+in runs/). The top is larger than its planned 35,000 cells mainly through the
+sorter (13,800 cells) and the two register banks (11,900).
 
 Data path
 ---------
