@@ -225,3 +225,4 @@ check-fail:
 	@$(call expect_fail,$(PYTHON) scripts/check_floorplan.py --level $(RU) --def $(FAIL_CASES)/floorplan_bad.def \
 	  --config $(FAIL_CASES)/floorplan.mk $(foreach f,$(CELL_LEFS) $(MACRO_LEF),--lef $(f)) --top-layer M5 --top-supply-layer M5,FAIL. 13 checks. 3 failed,check_floorplan)
 	@echo "check-fail: every check failed on its bad input, as expected"
+include ci.mk

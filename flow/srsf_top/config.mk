@@ -61,8 +61,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
-# scan chains on scan_in[43:32] and scan_out[43:32]; the rest are the partitions'
-export SCAN_CHAINS = 12
+# scan chains on scan_in[47:32] and scan_out[47:32]; the rest are the partitions'
+export SCAN_CHAINS = 16
 export SCAN_FIRST_BIT = 32
 export SCAN_ASYNC_PORTS = core_rst_n
 

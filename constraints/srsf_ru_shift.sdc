@@ -1,0 +1,12 @@
+set core_period 10000
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 40 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# the tester holds both scan controls high while it shifts the chains
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+set scan_budget 5500
+source constraints/srsf_ru_ports.sdc

@@ -1,0 +1,24 @@
+set core_period 714
+set fabric_period 1428.57
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 21 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
+set_clock_uncertainty -setup 40 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
+
+set scan_share 0.1
+source constraints/srsf_top_ports.sdc
+source constraints/srsf_top_crossings.sdc
+
+# scan controls
+# They stay free here, unlike in the sign-off modes, so that repair sees the
+# shift paths and the flops behind clock gates whose test enable would be held.
+# They switch only between shift cycles, so their paths are bounded by the
+# 10 ns shift period rather than by one functional cycle.
+set scan_controls [get_ports {scan_en scan_mode}]
+set_input_delay {*}[at_mean_arrival core_clk] -max [expr {$scan_share * $core_period}] $scan_controls
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 $scan_controls
+set_max_delay -from $scan_controls 10000
