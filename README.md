@@ -16,8 +16,13 @@ the band with the base-sequence and egress-buffer macros on the north), drawn
 by `flow/scripts/picture.tcl` from the placed DEF.
 
 **Not signed off.** Both levels are synthesized at full size and placed on
-their designed floorplans. Clock trees, routing, GDS and the sign-off runs of
-the layout are open (signoff/pending lists each item).
+their designed floorplans, and both benches pass with their mutant and
+coverage bars. Open: the top's placed slack (-51.4 ps against the -36 ps
+target), the partition macros' supply pins, which the placed grid does not
+reach yet, the top's early constraint checks, which need the partition's
+typical timing view, and everything from the clock tree on (clock trees,
+routing, GDS, views and the sign-off runs of the layout). signoff/pending
+lists each item with its figure.
 
 ## Targets and results
 
@@ -25,7 +30,7 @@ Figures come from commit 9314f4b unless a row says otherwise.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5% | 714 ps, setup uncertainty 21 ps | placed WNS -35.4 ps (partition), -33.8 ps (top), with ideal clocks | runs/008 |
+| core clock, SS 0.63 V 100 C, OCV 5% | 714 ps, setup uncertainty 21 ps | placed WNS -35.4 ps (partition, met), -51.4 ps (top, open: crossing read path), ideal clocks | CI slack step, `make ci` |
 | fabric clock | 1,428.57 ps, asynchronous | constrained; not yet timed on a layout | |
 | symbol cycles, full capacity | equal to the model (6,528) | 6,528 | top bench `+test=workload` |
 | decision window | at most 7,000 cycles | 6,632 | top bench `+test=workload` |
@@ -34,7 +39,7 @@ Figures come from commit 9314f4b unless a row says otherwise.
 | cells | about 295,000 (plan) | 250,156 (4 x 51,432 + 44,428); LANES 8 is the largest allowed | runs/008 |
 | partition utilization | 62% at start | 62.0% of the core from the first synthesis | doc/floorplan.rst |
 | SLVT share | at most 25% of cells | 21.6% (partition), 10.4% (top), placed | `make check-vt-ru`, `check-vt-top` |
-| scan chains | at most 1,200 flops, balanced within 5% | partition 8 chains; top 16 chains (new) | `make check-floorplan-*` |
+| scan chains | at most 1,200 flops, balanced within 5% | partition 8 chains of 726; top 15 core chains of 951 and one fabric chain of 90 | `make check-floorplan-*` |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | not measured | |
 | DRC, LVS, antennas | clean | not run | |
 
