@@ -72,7 +72,7 @@ RU ingress            ``ru0_axis_*`` to ``ru3_axis_*``   ``core_clk``    285 ps 
 DU egress             ``du_axis_*``                      ``core_clk``    320 ps        320 ps
 U-plane pass-through  ``upb_in_*``, ``upb_out_*``        ``core_clk``    360 ps        360 ps
 AHB-Lite              ``ahb_*``, ``fabric_rst_n``        ``fabric_clk``  715 ps        715 ps
-scan chains 0 to 42   ``scan_in``, ``scan_out``          ``core_clk``    see below     see below
+scan chains 0 to 46   ``scan_in``, ``scan_out``          ``core_clk``    see below     see below
 scan chain 47         ``scan_in[47]``, ``scan_out[47]``  ``fabric_clk``  see below     see below
 core reset            ``core_rst_n``                     none            bound 714 ps
 ====================  =================================  ==============  ============  =========

@@ -68,8 +68,9 @@ reason = "flops become scan flops after the floorplan and the chains are stitche
 [power]
 mode = "func"
 workload = "test=workload"
-# feed points where the top's via stacks land on the M5 straps, as
-# [layer, x, y] in um; the top's power grid gives them
+# Feed points, [layer, x, y] in um, where the top's via stacks land on the
+# M5 straps. They stay empty until the top's grid is final, and are then
+# copied from build/srsf_top/reports/partition_feeds.toml.
 sources.VDD = []
 sources.VSS = []
 
