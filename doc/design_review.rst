@@ -148,7 +148,8 @@ work, medium that a requirement is at risk or a large rework would follow.
        tlast, discarded and counted as late; a partial slice of a symbol that
        started without its RU is freed.
      - top bench ``+test=sections`` (timeout, then the late section);
-       partition bench ``+test=late``
+       partition bench ``+test=late`` and ``+test=window`` (a header alone
+       accepted as the start without its RU arrives)
    * - S3
      - At power-up the toggles start at random and a random access is
        executed; after a core reset alone the fabric waits for ever.

@@ -279,9 +279,10 @@ beats to the first of its egress beats accepted by the DU. The requirement is
 at most 7,000 cycles. The tlast of symbol ``s + 1`` is accepted at the
 earliest 64 cycles before ``s + 1`` starts. The tail after its passes is the
 read path (4), the lane (12), energy out (8 for 8 lanes), spine and return
-stages (6), the energy sum (2), the last insertion (1), the selection (4) and
-the header through the egress buffer (4), about 41 cycles. The bound is then
-64 + 6,528 + 41 = 6,633 cycles at full capacity, with the DU ready.
+stages (6), the energy sum (2), the sorter's compare and last insertion (2),
+the selection (4) and the header through the egress buffer (4), about 42
+cycles. The bound is then 64 + 6,528 + 42 = 6,634 cycles at full capacity,
+with the DU ready, and the top bench measures 6,633.
 
 Slice read path
 ~~~~~~~~~~~~~~~

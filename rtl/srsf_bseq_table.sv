@@ -120,7 +120,7 @@ module srsf_bseq_table (
 
   // the registers refuse access to the set that the sequencer reads
   always_ff @(posedge clk) begin
-    if (rst_n && seq_read && (access_request || merge_write)) begin
+    if (rst_n === 1'b1 && seq_read && (access_request || merge_write)) begin
       assert (seq_set != access_set)
         else $error("base-sequence access to the set in correlation");
     end

@@ -27,24 +27,39 @@ module srsf_combiner (
   );
 
   always_ff @(posedge capture_clk) begin
-    if (capture) begin
-      for (int r = 0; r < 4; r++) begin
-        held[r] <= ru_data[r];
+    for (int r = 0; r < 4; r++) begin
+      held[r] <= ru_data[r];
+    end
+  end
+
+  // sum of the four res plus one, or a single ru's re times two, so that
+  // the output stage halves and saturates every kind alike. The ru is
+  // picked ahead of the sum, which then meets it in the last mux.
+  logic         pick_sum;
+  logic [127:0] picked;
+  logic [8*18-1:0] doubled;
+
+  always_comb begin
+    pick_sum = (select_kind == 3'd0) || (select_kind > 3'd4);
+    case (select_kind[1:0])
+      2'd1: picked = held[0];
+      2'd2: picked = held[1];
+      2'd3: picked = held[2];
+      default: picked = held[3];
+    endcase
+    for (int k = 0; k < 8; k++) begin
+      if (pick_sum) begin
+        doubled[18*k +: 18] = 18'(signed'(held[0][16*k +: 16])) + 18'(signed'(held[1][16*k +: 16]))
+                              + 18'(signed'(held[2][16*k +: 16])) + 18'(signed'(held[3][16*k +: 16]))
+                              + 18'sd1;
+      end else begin
+        doubled[18*k +: 18] = twice(picked[16*k +: 16]);
       end
     end
   end
 
-  // sum of the four res, rounded half up and saturated, for i and q alike
-  logic [127:0] combined;
-
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      combined[16*k +: 16] = half_sum(held[0][16*k +: 16], held[1][16*k +: 16],
-                                      held[2][16*k +: 16], held[3][16*k +: 16]);
-    end
-  end
-
   logic output_clk;
+  logic [8*18-1:0] out_sum;
 
   srsf_clock_gate u_output_gate (
     .clk         (clk),
@@ -55,23 +70,23 @@ module srsf_combiner (
   );
 
   always_ff @(posedge output_clk) begin
-    if (select_valid) begin
-      case (select_kind)
-        3'd1: out_data <= held[0];
-        3'd2: out_data <= held[1];
-        3'd3: out_data <= held[2];
-        3'd4: out_data <= held[3];
-        default: out_data <= combined;
-      endcase
+    out_sum <= doubled;
+  end
+
+  // halving and saturation, for i and q alike
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      out_data[16*k +: 16] = half_saturate(out_sum[18*k +: 18]);
     end
   end
 
-  function automatic logic [15:0] half_sum(input logic [15:0] a, input logic [15:0] b,
-                                           input logic [15:0] c, input logic [15:0] d);
-    logic signed [17:0] total;
+  function automatic logic [17:0] twice(input logic [15:0] value);
+    return {value[15], value, 1'b0};
+  endfunction
+
+  function automatic logic [15:0] half_saturate(input logic [17:0] total);
     logic signed [16:0] half;
-    total = 18'(signed'(a)) + 18'(signed'(b)) + 18'(signed'(c)) + 18'(signed'(d)) + 18'sd1;
-    half = 17'(total >>> 1);
+    half = 17'(signed'(total) >>> 1);
     if (half > 17'sd32767) begin
       return 16'h7fff;
     end else if (half < -17'sd32768) begin

@@ -92,15 +92,23 @@ module srsf_egress
   logic [7:0]  word;
   logic        slot_bank;
   logic [7:0]  words_last;
+  logic [2:0]  sections_last;
   logic [2:0]  section_kind;
   logic        section_final;
   token_t      token_next;
   token_t      token [TOKEN_STAGES];
 
+  // the slot's last word and section, registered while the scheduler
+  // waits in IDLE, so that the word counter compares registers only
   assign slot_bank = ctx_bank[issue_slot];
-  assign words_last = 8'(cfg_re_count[slot_bank][9:2] - 8'd1);
+
+  always_ff @(posedge clk) begin
+    words_last <= 8'(cfg_re_count[slot_bank][9:2] - 8'd1);
+    sections_last <= result_count[issue_slot] - 3'd1;
+  end
+
   assign section_kind = result_kind[issue_slot][section];
-  assign section_final = 3'(section) == result_count[issue_slot] - 3'd1;
+  assign section_final = 3'(section) == sections_last;
 
   always_comb begin
     token_next = '0;
@@ -513,10 +521,12 @@ module srsf_egress
     end
   end
 
+  // the port register loads only with a beat, because the framing of an
+  // empty read slot comes from the unreset descriptors and is unknown
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_beat <= '0;
-    end else if (out_take) begin
+    end else if (out_take && ((wait_count != 2'd0) || out_push)) begin
       port_beat <= (wait_count != 2'd0) ? wait_head : incoming;
     end
   end
@@ -543,7 +553,7 @@ module srsf_egress
 
   // invariants
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n === 1'b1) begin
       assert (!(read_fire && write_fire && buffer_read[0] == buffer_write[0]))
         else $error("egress buffer bank taken by a read and a write in one cycle");
       assert (!(arriving.valid && stage_count == 4'(STAGE_DEPTH)))

@@ -190,11 +190,11 @@ module srsf_energy_sum
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n === 1'b1) begin
       assert (in_valid_all == {4{in_valid}})
         else $error("energies of the partitions are not aligned");
     end
-    if (rst_n && in_valid) begin
+    if (rst_n === 1'b1 && in_valid) begin
       for (int r = 0; r < RU_COUNT; r++) begin
         assert (in_ue[r] == count[5:0])
           else $error("energy of ru %0d for ue %0d, expected ue %0d", r, in_ue[r], count[5:0]);

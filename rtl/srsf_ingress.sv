@@ -54,17 +54,24 @@ module srsf_ingress
   } port_state_t;
 
   port_state_t  port_state;
-  port_state_t  port_next;
+  port_state_t  port_hold;
+  port_state_t  port_on_last;
+  port_state_t  port_on_other;
   logic         ready_last;
   logic         ready_other;
   logic         handshake;
+  logic         take_last;
+  logic         take_other;
   logic         compare_valid;
   logic         compare_next;
-  logic         tlast_ok_next;
-  logic         tlast_late;
+  logic         tlast_ok;
+  logic [1:0]   ready_hold;
+  logic [1:0]   ready_on_last;
+  logic [1:0]   ready_on_other;
   logic [2:0]   free_count;
-  logic [2:0]   taken;
-  logic         header_ok_next;
+  logic [2:0]   pending_headers;
+  logic         header_ok_hold;
+  logic         header_ok_taken;
 
   // beat register
   logic         beat_clk;
@@ -95,42 +102,38 @@ module srsf_ingress
   logic [9:0]   kept_next;
   logic         long_now;
 
-  // tready waits on a tlast beat until the section may end
-  assign ru_axis_tready = ru_axis_tlast ? ready_last : ready_other;
-  assign handshake = ru_axis_tvalid & ru_axis_tready;
+  // tready waits on a tlast beat until the section may end. ready_last
+  // implies ready_other, so tready is a single gate after tlast. The logic
+  // inside forms its own terms, so the port net drives the port alone.
+  assign ru_axis_tready = ready_other & ~(ru_axis_tlast & ~ready_last);
+  assign take_last = ru_axis_tvalid & ru_axis_tlast & ready_last;
+  assign take_other = ru_axis_tvalid & ~ru_axis_tlast & ready_other;
+  assign handshake = take_last | take_other;
 
+  // next state for no beat, a tlast beat and another beat, formed from
+  // registers alone, so that tlast and tvalid only pick among them
   always_comb begin
-    port_next = port_state;
+    port_hold = port_state;
+    port_on_last = port_state;
+    port_on_other = port_state;
     case (port_state)
-      RESET: port_next = DISCARD;
-      DISCARD: begin
-        if (handshake && ru_axis_tlast)
-          port_next = HEADER;
+      RESET: begin
+        port_hold = DISCARD;
+        port_on_last = DISCARD;
+        port_on_other = DISCARD;
       end
-      HEADER: begin
-        if (handshake && !ru_axis_tlast)
-          port_next = BODY;
-      end
+      DISCARD: port_on_last = HEADER;
+      HEADER: port_on_other = BODY;
       BODY: begin
-        if (handshake && ru_axis_tlast)
-          port_next = HEADER;
-        else if (fill_kill)
-          port_next = DROP;
+        port_on_last = HEADER;
+        if (fill_kill) begin
+          port_hold = DROP;
+          port_on_other = DROP;
+        end
       end
-      DROP: begin
-        if (handshake && ru_axis_tlast)
-          port_next = HEADER;
-      end
+      DROP: port_on_last = HEADER;
+      default: ;
     endcase
-  end
-
-  // symbol of the section, or of a header beat waiting at the port
-  always_comb begin
-    if (port_state == HEADER)
-      compare_next = ru_axis_tvalid & ~(handshake & ru_axis_tlast);
-    else
-      compare_next = (port_state == BODY) & ~(handshake & ru_axis_tlast);
-    tlast_ok_next = compare_valid & ~(handshake & ru_axis_tlast) & (section_late | section_next);
   end
 
   // a free slice for a header in the next cycle, not counting slices freed meanwhile
@@ -138,8 +141,21 @@ module srsf_ingress
     free_count = '0;
     for (int slice = 0; slice < SLICES; slice++)
       free_count = free_count + 3'(~slice_used[slice]);
-    taken = 3'(beat_valid & beat_header) + 3'(handshake & (port_state == HEADER));
-    header_ok_next = (free_count > taken) & ~header_hold;
+    pending_headers = 3'(beat_valid & beat_header);
+    header_ok_hold = (free_count > pending_headers) & ~header_hold;
+    header_ok_taken = (free_count > pending_headers + 3'(port_state == HEADER)) & ~header_hold;
+    tlast_ok = compare_valid & (section_late | section_next);
+    ready_hold = ready_after(port_hold, header_ok_hold, tlast_ok);
+    ready_on_last = ready_after(port_on_last, header_ok_taken, 1'b0);
+    ready_on_other = ready_after(port_on_other, header_ok_taken, tlast_ok);
+  end
+
+  // symbol of the section, or of a header beat waiting at the port
+  always_comb begin
+    if (port_state == HEADER)
+      compare_next = ru_axis_tvalid & ~take_last;
+    else
+      compare_next = (port_state == BODY) & ~take_last;
   end
 
   always_ff @(posedge clk) begin
@@ -147,33 +163,22 @@ module srsf_ingress
       port_state <= RESET;
       section_sym <= '0;
       compare_valid <= 1'b0;
-      tlast_late <= 1'b0;
       ready_last <= 1'b0;
       ready_other <= 1'b0;
     end else begin
-      port_state <= port_next;
+      if (take_last) begin
+        port_state <= port_on_last;
+        {ready_last, ready_other} <= ready_on_last;
+      end else if (take_other) begin
+        port_state <= port_on_other;
+        {ready_last, ready_other} <= ready_on_other;
+      end else begin
+        port_state <= port_hold;
+        {ready_last, ready_other} <= ready_hold;
+      end
       if (port_state == HEADER)
         section_sym <= ru_axis_tdata[7:0];
       compare_valid <= compare_next;
-      tlast_late <= section_late;
-      case (port_next)
-        RESET: begin
-          ready_last <= 1'b0;
-          ready_other <= 1'b0;
-        end
-        HEADER: begin
-          ready_last <= header_ok_next & tlast_ok_next;
-          ready_other <= header_ok_next;
-        end
-        BODY: begin
-          ready_last <= tlast_ok_next;
-          ready_other <= 1'b1;
-        end
-        default: begin
-          ready_last <= 1'b1;
-          ready_other <= 1'b1;
-        end
-      endcase
     end
   end
 
@@ -200,7 +205,9 @@ module srsf_ingress
       beat_valid <= handshake & (port_state != DISCARD);
       beat_header <= port_state == HEADER;
       beat_last <= ru_axis_tlast;
-      beat_late <= tlast_late;
+      // lateness as the beat is taken, not as tready was decided, so that a
+      // tlast taken as next when its start arrives leaves no ready slice
+      beat_late <= section_late;
     end
   end
 
@@ -312,5 +319,17 @@ module srsf_ingress
     || $past(compare_valid && (section_late || section_next)));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(ru_axis_tready && port_state == HEADER) || !$past(header_hold));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !alloc_valid || |(~slice_used));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !ready_last || ready_other);
+
+  // tready in the state that follows
+  function automatic logic [1:0] ready_after(input port_state_t next, input logic header_room,
+                                             input logic end_room);
+    case (next)
+      RESET: return 2'b00;
+      HEADER: return {header_room & end_room, header_room};
+      BODY: return {end_room, 1'b1};
+      default: return 2'b11;
+    endcase
+  endfunction
 
 endmodule

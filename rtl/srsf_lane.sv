@@ -78,12 +78,21 @@ module srsf_lane (
   logic signed [15:0] sat_q;
 
   // energy
-  logic [31:0] square_i_now;
-  logic [31:0] square_q_now;
-  logic [28:0] square_i_high;
-  logic [28:0] square_q_high;
-  logic        square_i_low;
-  logic        square_q_low;
+  logic signed [7:0]  byte_i_high;
+  logic signed [7:0]  byte_q_high;
+  logic [7:0]         byte_i_low;
+  logic [7:0]         byte_q_low;
+  logic [14:0]        square_i_high_now;
+  logic [14:0]        square_q_high_now;
+  logic [15:0]        square_i_low_now;
+  logic [15:0]        square_q_low_now;
+  logic [13:0]        square_i_high;
+  logic [13:0]        square_q_high;
+  logic signed [15:0] square_i_cross;
+  logic signed [15:0] square_q_cross;
+  logic [14:0]        square_i_low;
+  logic [14:0]        square_q_low;
+  logic [32:0]        square_sum;
   logic [31:0] energy_acc;
   logic [32:0] energy_sum;
   logic [31:0] energy_next;
@@ -250,24 +259,37 @@ module srsf_lane (
     sat_q <= saturate_16(shifted_q);
   end
 
-  // bit 1 of a square is always 0
+  // squares by bytes, (256 h + l)^2 = 65536 h^2 + 512 h l + l^2
   always_comb begin
-    square_i_now = sat_i * sat_i;
-    square_q_now = sat_q * sat_q;
+    byte_i_high = sat_i[15:8];
+    byte_q_high = sat_q[15:8];
+    byte_i_low = sat_i[7:0];
+    byte_q_low = sat_q[7:0];
+    square_i_high_now = byte_i_high * byte_i_high;
+    square_q_high_now = byte_q_high * byte_q_high;
+    square_i_low_now = byte_i_low * byte_i_low;
+    square_q_low_now = byte_q_low * byte_q_low;
   end
 
+  // bit 1 of a square is always 0
   always_ff @(posedge gated_clk) begin
-    square_i_high <= square_i_now[30:2];
-    square_i_low <= square_i_now[0];
-    square_q_high <= square_q_now[30:2];
-    square_q_low <= square_q_now[0];
+    square_i_high <= {square_i_high_now[14:2], square_i_high_now[0]};
+    square_q_high <= {square_q_high_now[14:2], square_q_high_now[0]};
+    square_i_cross <= byte_i_high * $signed({1'b0, byte_i_low});
+    square_q_cross <= byte_q_high * $signed({1'b0, byte_q_low});
+    square_i_low <= {square_i_low_now[15:2], square_i_low_now[0]};
+    square_q_low <= {square_q_low_now[15:2], square_q_low_now[0]};
   end
 
   // saturating pass energy
   always_comb begin
-    energy_sum = {1'b0, energy_first ? 32'd0 : energy_acc}
-                 + {2'b00, square_i_high, 1'b0, square_i_low}
-                 + {2'b00, square_q_high, 1'b0, square_q_low};
+    square_sum = {2'd0, square_i_high[13:1], 1'b0, square_i_high[0], 16'd0}
+                 + (33'(square_i_cross) <<< 9)
+                 + {17'd0, square_i_low[14:1], 1'b0, square_i_low[0]}
+                 + {2'd0, square_q_high[13:1], 1'b0, square_q_high[0], 16'd0}
+                 + (33'(square_q_cross) <<< 9)
+                 + {17'd0, square_q_low[14:1], 1'b0, square_q_low[0]};
+    energy_sum = {1'b0, energy_first ? 32'd0 : energy_acc} + square_sum;
     energy_next = energy_sum[32] ? 32'hffff_ffff : energy_sum[31:0];
   end
 

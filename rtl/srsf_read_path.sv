@@ -148,10 +148,14 @@ module srsf_read_path
   logic                 x_end;
   logic [2:0]           x_pass;
   logic [3:0]           x_shift;
-  logic signed [31:0]   x_ii;
-  logic signed [31:0]   x_qq;
-  logic signed [31:0]   x_qi;
-  logic signed [31:0]   x_iq;
+  logic signed [23:0]   x_ii_high;
+  logic signed [23:0]   x_ii_low;
+  logic signed [23:0]   x_qq_high;
+  logic signed [23:0]   x_qq_low;
+  logic signed [23:0]   x_qi_high;
+  logic signed [23:0]   x_qi_low;
+  logic signed [23:0]   x_iq_high;
+  logic signed [23:0]   x_iq_low;
   logic signed [32:0]   round_i;
   logic signed [32:0]   round_q;
 
@@ -444,17 +448,24 @@ module srsf_read_path
     x_shift <= l_shift;
   end
 
+  // each product in two halves, by the high and low byte of the base sequence
   always_ff @(posedge front_clk) begin
-    x_ii <= l_y_i * l_x_i;
-    x_qq <= l_y_q * l_x_q;
-    x_qi <= l_y_q * l_x_i;
-    x_iq <= l_y_i * l_x_q;
+    x_ii_high <= l_y_i * $signed(l_x_i[15:8]);
+    x_ii_low <= l_y_i * $signed({1'b0, l_x_i[7:0]});
+    x_qq_high <= l_y_q * $signed(l_x_q[15:8]);
+    x_qq_low <= l_y_q * $signed({1'b0, l_x_q[7:0]});
+    x_qi_high <= l_y_q * $signed(l_x_i[15:8]);
+    x_qi_low <= l_y_q * $signed({1'b0, l_x_i[7:0]});
+    x_iq_high <= l_y_i * $signed(l_x_q[15:8]);
+    x_iq_low <= l_y_i * $signed({1'b0, l_x_q[7:0]});
   end
 
-  // rounding
+  // sums of the halves and rounding
   always_comb begin
-    round_i = (x_ii + x_qq + 33'sd16384) >>> 15;
-    round_q = (x_qi - x_iq + 33'sd16384) >>> 15;
+    round_i = ((33'(x_ii_high) <<< 8) + (33'(x_qq_high) <<< 8) + 33'(x_ii_low) + 33'(x_qq_low)
+               + 33'sd16384) >>> 15;
+    round_q = ((33'(x_qi_high) <<< 8) - (33'(x_iq_high) <<< 8) + 33'(x_qi_low) - 33'(x_iq_low)
+               + 33'sd16384) >>> 15;
   end
 
   always_ff @(posedge front_clk) begin

@@ -70,6 +70,31 @@ module srsf_regs
 
   assign in_reset = !rst_n;
 
+  // request taken from the crossing
+  // The crossing holds its address and data for the whole access, so the
+  // core copies them once and decodes the copy from the next cycle on.
+  typedef enum logic [2:0] {
+    IDLE,
+    DECODE,
+    READ,
+    RESPOND,
+    TABLE,
+    HOLD
+  } state_t;
+
+  state_t      state;
+  logic [13:0] request_address;
+  logic        request_write;
+  logic [31:0] request_wdata;
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE && access_valid) begin
+      request_address <= access_address;
+      request_write <= access_write;
+      request_wdata <= access_wdata;
+    end
+  end
+
   // address decode, by byte address
   logic [15:0] byte_address;
   logic        is_status;
@@ -90,12 +115,12 @@ module srsf_regs
   logic [5:0]  bank_index;
   logic        mapped;
 
-  assign byte_address = {access_address, 2'b00};
-  assign is_status = access_address == STATUS_WORD;
-  assign is_commit = access_address == COMMIT_WORD;
-  assign is_lanes = access_address == LANES_WORD;
-  assign is_symbols = access_address == SYMBOLS_WORD;
-  assign is_skipped = access_address == SKIPPED_WORD;
+  assign byte_address = {request_address, 2'b00};
+  assign is_status = request_address == STATUS_WORD;
+  assign is_commit = request_address == COMMIT_WORD;
+  assign is_lanes = request_address == LANES_WORD;
+  assign is_symbols = request_address == SYMBOLS_WORD;
+  assign is_skipped = request_address == SKIPPED_WORD;
   assign is_counter = (byte_address[15:8] == 8'h00) && (byte_address[7:4] >= 4'h2) && (byte_address[7:4] <= 4'h5);
   assign counter_ru = 2'(byte_address[7:4] - 4'h2);
   assign counter_kind = byte_address[3:2];
@@ -119,9 +144,9 @@ module srsf_regs
   logic        commit_bank;
   logic [7:0]  bound_sym_next;
 
-  assign bound_sym_next = access_wdata[7:0];
+  assign bound_sym_next = request_wdata[7:0];
   assign header_seen = |hdr_valid;
-  assign commit_bank = access_wdata[8];
+  assign commit_bank = request_wdata[8];
 
   // while a commit is pending, headers before its symbol still take the
   // other bank, so both banks are in use then.
@@ -138,23 +163,15 @@ module srsf_regs
   always_comb begin
     range_ok = 1'b1;
     if (is_scalar && bank_index == 6'd2) begin
-      range_ok = (access_wdata[1:0] == 2'b00) && (access_wdata[9:0] >= 10'd4) && (access_wdata[9:0] <= 10'd816);
+      range_ok = (request_wdata[1:0] == 2'b00) && (request_wdata[9:0] >= 10'd4) && (request_wdata[9:0] <= 10'd816);
     end else if (is_scalar && bank_index == 6'd3) begin
-      range_ok = (access_wdata[6:0] >= 7'd1) && (access_wdata[6:0] <= 7'(UE_LIMIT));
+      range_ok = (request_wdata[6:0] >= 7'd1) && (request_wdata[6:0] <= 7'(UE_LIMIT));
     end else if (is_scalar && bank_index == 6'd4) begin
-      range_ok = (access_wdata[9:0] >= 10'd1) && (access_wdata[9:0] <= 10'd816);
+      range_ok = (request_wdata[9:0] >= 10'd1) && (request_wdata[9:0] <= 10'd816);
     end
   end
 
   // access control
-  typedef enum logic [1:0] {
-    IDLE,
-    RESPOND,
-    TABLE,
-    HOLD
-  } state_t;
-
-  state_t      state;
   logic [31:0] rdata_q;
   logic        error_q;
   logic [2:0]  hold_count;
@@ -164,18 +181,18 @@ module srsf_regs
   logic        commit_conflict;
   logic        commit_refused;
   logic        table_refused;
+  logic        port_taken;
   logic [31:0] read_value;
-  logic        port_energy;
 
-  // a threshold access waits while the energy sum holds the read port.
-  assign start = (state == IDLE) && access_valid && !(is_threshold && port_energy);
+  // a threshold access waits until the read port holds its address.
+  assign start = (state == DECODE) && access_valid && (!is_threshold || port_taken);
   assign bank_access = is_scalar || is_ncs || is_threshold;
   assign commit_refused = pending || in_use[commit_bank];
   assign table_refused = in_use[byte_address[12]];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      bank_write[b] = start && access_write && bank_access && (bank_select == 1'(b))
+      bank_write[b] = start && request_write && bank_access && (bank_select == 1'(b))
                       && !in_use[b] && range_ok;
     end
   end
@@ -201,13 +218,19 @@ module srsf_regs
       bseq_request <= 1'b0;
       case (state)
         IDLE: begin
-          if (start) begin
-            rdata_q <= read_value;
+          if (access_valid) begin
+            state <= DECODE;
+          end
+        end
+        DECODE: begin
+          if (!access_valid) begin
+            state <= IDLE;
+          end else if (start) begin
             error_q <= 1'b0;
-            state <= RESPOND;
+            state <= READ;
             if (!mapped) begin
               error_q <= 1'b1;
-            end else if (bank_access && access_write) begin
+            end else if (bank_access && request_write) begin
               error_q <= in_use[bank_select] || !range_ok;
             end else if (is_bseq) begin
               if (table_refused) begin
@@ -216,7 +239,7 @@ module srsf_regs
                 bseq_request <= 1'b1;
                 state <= TABLE;
               end
-            end else if (is_commit && access_write) begin
+            end else if (is_commit && request_write) begin
               if (commit_refused) begin
                 error_q <= 1'b1;
               end else begin
@@ -226,6 +249,10 @@ module srsf_regs
               end
             end
           end
+        end
+        READ: begin
+          rdata_q <= read_value;
+          state <= RESPOND;
         end
         TABLE: begin
           if (bseq_done) begin
@@ -254,10 +281,10 @@ module srsf_regs
   assign access_rdata = rdata_q;
   assign access_error = error_q;
 
-  assign bseq_write = access_write;
+  assign bseq_write = request_write;
   assign bseq_set = byte_address[12];
   assign bseq_index = byte_address[11:2];
-  assign bseq_wdata = access_wdata;
+  assign bseq_wdata = request_wdata;
   assign rank_index = byte_address[7:2];
 
   // boundary and pending commit
@@ -326,20 +353,20 @@ module srsf_regs
       end else if (settings_write) begin
         if (is_scalar) begin
           case (bank_index[2:0])
-            3'd0: mode <= access_wdata[1:0];
+            3'd0: mode <= request_wdata[1:0];
             3'd1: begin
-              comb <= access_wdata[0];
-              offset <= access_wdata[5:4];
+              comb <= request_wdata[0];
+              offset <= request_wdata[5:4];
             end
-            3'd2: re_count <= access_wdata[9:0];
-            3'd3: ue_count <= access_wdata[6:0];
-            3'd4: window <= access_wdata[9:0];
-            3'd5: shift <= access_wdata[3:0];
-            default: timeout <= access_wdata[15:0];
+            3'd2: re_count <= request_wdata[9:0];
+            3'd3: ue_count <= request_wdata[6:0];
+            3'd4: window <= request_wdata[9:0];
+            3'd5: shift <= request_wdata[3:0];
+            default: timeout <= request_wdata[15:0];
           endcase
         end
         if (is_ncs) begin
-          ncs[bank_index] <= access_wdata[3:0];
+          ncs[bank_index] <= request_wdata[3:0];
         end
       end
     end
@@ -364,7 +391,7 @@ module srsf_regs
         if (!rst_n) begin
           value <= 32'hffff_ffff;
         end else begin
-          value <= access_wdata;
+          value <= request_wdata;
         end
       end
 
@@ -392,9 +419,9 @@ module srsf_regs
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_energy <= 1'b0;
+      port_taken <= 1'b0;
     end else begin
-      port_energy <= threshold_request;
+      port_taken <= (state == DECODE) && !threshold_request;
     end
   end
 
@@ -440,50 +467,68 @@ module srsf_regs
   end
 
   // read values
-  logic [31:0] scalar_value;
+  // The value is picked in three groups in the start cycle and chosen in
+  // the next, so the long read mux has a cycle to itself.
+  logic [15:0] scalar_value;
+  logic [23:0] local_value;
+  logic [23:0] local_pick;
+  logic [16:0] rank_pick;
+  logic [31:0] threshold_pick;
 
   always_comb begin
     case (bank_index[2:0])
-      3'd0: scalar_value = {30'b0, cfg_mode[bank_select]};
-      3'd1: scalar_value = {26'b0, cfg_offset[bank_select], 3'b0, cfg_comb[bank_select]};
-      3'd2: scalar_value = {22'b0, cfg_re_count[bank_select]};
-      3'd3: scalar_value = {25'b0, cfg_ue_count[bank_select]};
-      3'd4: scalar_value = {22'b0, cfg_window[bank_select]};
-      3'd5: scalar_value = {28'b0, cfg_shift[bank_select]};
-      default: scalar_value = {16'b0, cfg_timeout[bank_select]};
+      3'd0: scalar_value = {14'b0, cfg_mode[bank_select]};
+      3'd1: scalar_value = {10'b0, cfg_offset[bank_select], 3'b0, cfg_comb[bank_select]};
+      3'd2: scalar_value = {6'b0, cfg_re_count[bank_select]};
+      3'd3: scalar_value = {9'b0, cfg_ue_count[bank_select]};
+      3'd4: scalar_value = {6'b0, cfg_window[bank_select]};
+      3'd5: scalar_value = {12'b0, cfg_shift[bank_select]};
+      default: scalar_value = cfg_timeout[bank_select];
     endcase
   end
 
   always_comb begin
-    read_value = '0;
+    local_value = '0;
     if (is_status) begin
-      read_value[0] = bound_valid;
-      read_value[1] = pending;
-      read_value[3:2] = in_use;
-      read_value[4] = seq_next_valid;
-      read_value[5] = seq_busy;
-      read_value[15:8] = seq_next;
-      read_value[23:16] = seq_started;
+      local_value[0] = bound_valid;
+      local_value[1] = pending;
+      local_value[3:2] = in_use;
+      local_value[4] = seq_next_valid;
+      local_value[5] = seq_busy;
+      local_value[15:8] = seq_next;
+      local_value[23:16] = seq_started;
     end else if (is_commit) begin
-      read_value[7:0] = bound_sym;
-      read_value[8] = bound_bank;
-      read_value[16] = bound_valid;
+      local_value[7:0] = bound_sym;
+      local_value[8] = bound_bank;
+      local_value[16] = bound_valid;
     end else if (is_lanes) begin
-      read_value = 32'(LANES);
+      local_value = 24'(LANES);
     end else if (is_symbols) begin
-      read_value[15:0] = symbols_count;
+      local_value[15:0] = symbols_count;
     end else if (is_skipped) begin
-      read_value[15:0] = skipped_count;
+      local_value[15:0] = skipped_count;
     end else if (is_counter) begin
-      read_value[15:0] = ru_count[counter_ru][counter_kind];
-    end else if (is_rank) begin
-      read_value = rank_word;
+      local_value[15:0] = ru_count[counter_ru][counter_kind];
     end else if (is_scalar) begin
-      read_value = scalar_value;
+      local_value[15:0] = scalar_value;
     end else if (is_ncs) begin
-      read_value[3:0] = cfg_ncs[bank_select][bank_index];
+      local_value[3:0] = cfg_ncs[bank_select][bank_index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    local_pick <= local_value;
+    rank_pick <= {rank_word[31:24], rank_word[16], rank_word[9:8], rank_word[5:0]};
+    threshold_pick <= threshold_value;
+  end
+
+  always_comb begin
+    if (is_rank) begin
+      read_value = {rank_pick[16:9], 7'b0, rank_pick[8], 6'b0, rank_pick[7:6], 2'b0, rank_pick[5:0]};
     end else if (is_threshold) begin
-      read_value = threshold_value;
+      read_value = threshold_pick;
+    end else begin
+      read_value = {8'b0, local_pick};
     end
   end
 

@@ -33,32 +33,130 @@ module srsf_sorter
 
   // insertion array
   // cell 0 holds rank 0. a new UE goes before every cell whose energy it
-  // beats, so the cells from that point move down by one. each cell compares
-  // only with the broadcast key and looks at its upper neighbour's result.
+  // beats, so the cells from that point move down by one. The compares are
+  // registered and applied in the next cycle. They are made against the
+  // array before the previous insertion is applied, so the apply stage picks
+  // for each cell the compare with what that cell then holds.
   logic [UE_MAX-1:0] cell_valid;
   logic [31:0] cell_energy [UE_MAX];
   logic [5:0]  cell_ue [UE_MAX];
   logic [1:0]  cell_ru [UE_MAX];
   logic [UE_MAX-1:0] cell_detected;
-  logic [UE_MAX-1:0] beaten;
-  logic [UE_MAX-1:0] take_upper;
+  logic [UE_MAX-1:0] above_cell;
+  logic [UE_MAX-1:0] level_cell;
+  logic [UE_MAX-1:0] low_cell;
+  logic [2:0]  beats_applied;
   logic        mask_clk;
   logic [63:0] detected_run;
 
+  // compares of the key with the array and with the insertion applied
+  // meanwhile, by halves: the high half wins, or ties and the low half wins
+  logic [UE_MAX-1:0] decided_above;
+  logic [UE_MAX-1:0] decided_level;
+  logic [UE_MAX-1:0] decided_low;
+  logic [UE_MAX-1:0] decided_cell;
+  logic [2:0]  decided_applied;
+  logic        applied_beaten;
+  logic        prior_valid;
+  logic        prior_first;
+  logic [UE_MAX-1:0] prior_beaten;
+
+  // insertion being applied
+  logic        apply_valid;
+  logic        apply_first;
+  logic        apply_last;
+  logic [UE_MAX-1:0] apply_beaten;
+  logic [31:0] apply_energy;
+  logic [5:0]  apply_ue;
+  logic [1:0]  apply_ru;
+  logic        apply_detected;
+
   always_comb begin
     for (int i = 0; i < UE_MAX; i++) begin
-      beaten[i] = !cell_valid[i] || (insert_energy > cell_energy[i]);
+      above_cell[i] = !cell_valid[i] || (insert_energy[31:16] > cell_energy[i][31:16]);
+      level_cell[i] = insert_energy[31:16] == cell_energy[i][31:16];
+      low_cell[i] = insert_energy[15:0] > cell_energy[i][15:0];
     end
-    take_upper[0] = 1'b0;
-    for (int i = 1; i < UE_MAX; i++) begin
-      take_upper[i] = beaten[i-1] && !insert_first;
+    beats_applied[2] = insert_energy[31:16] > apply_energy[31:16];
+    beats_applied[1] = insert_energy[31:16] == apply_energy[31:16];
+    beats_applied[0] = insert_energy[15:0] > apply_energy[15:0];
+  end
+
+  // the cell holds its own entry, its upper neighbour's or the applied key
+  always_comb begin
+    decided_cell = decided_above | (decided_level & decided_low);
+    applied_beaten = decided_applied[2] | (decided_applied[1] & decided_applied[0]);
+    for (int i = 0; i < UE_MAX; i++) begin
+      if (!prior_valid) begin
+        apply_beaten[i] = decided_cell[i];
+      end else if (prior_first) begin
+        apply_beaten[i] = (i == 0) ? applied_beaten : 1'b1;
+      end else if (i > 0 && prior_beaten[(i + UE_MAX - 1) % UE_MAX]) begin
+        apply_beaten[i] = decided_cell[(i + UE_MAX - 1) % UE_MAX];
+      end else if (prior_beaten[i]) begin
+        apply_beaten[i] = applied_beaten;
+      end else begin
+        apply_beaten[i] = decided_cell[i];
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      apply_valid <= 1'b0;
+      apply_first <= 1'b0;
+      apply_last <= 1'b0;
+      prior_valid <= 1'b0;
+      prior_first <= 1'b0;
+    end else begin
+      apply_valid <= insert_valid;
+      apply_first <= insert_first;
+      apply_last <= insert_last;
+      prior_valid <= apply_valid;
+      prior_first <= apply_first;
+    end
+  end
+
+  logic decide_clk;
+  logic prior_clk;
+
+  srsf_clock_gate u_decide_gate (
+    .clk         (clk),
+    .enable      (insert_valid),
+    .in_reset    (in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (decide_clk)
+  );
+
+  srsf_clock_gate u_prior_gate (
+    .clk         (clk),
+    .enable      (apply_valid),
+    .in_reset    (in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (prior_clk)
+  );
+
+  // contents count only behind their valid bits
+  always_ff @(posedge decide_clk) begin
+    decided_above <= above_cell;
+    decided_level <= level_cell;
+    decided_low <= low_cell;
+    decided_applied <= beats_applied;
+    apply_energy <= insert_energy;
+    apply_ue <= insert_ue;
+    apply_ru <= insert_ru;
+    apply_detected <= insert_detected;
+  end
+
+  always_ff @(posedge prior_clk) begin
+    prior_beaten <= apply_beaten;
   end
 
   // each cell has its own gate, open only when the cell changes, so a cell
   // chooses between the new UE and its upper neighbour alone.
   for (genvar i = 0; i < UE_MAX; i++) begin : g_cell
     logic        cell_clk;
+    logic        take_upper;
     logic        valid;
     logic [31:0] energy;
     logic [5:0]  ue;
@@ -67,36 +165,39 @@ module srsf_sorter
 
     srsf_clock_gate u_gate (
       .clk         (clk),
-      .enable      (insert_valid && (beaten[i] || insert_first)),
+      .enable      (apply_valid && (apply_beaten[i] || apply_first)),
       .in_reset    (in_reset),
       .test_enable (scan_en),
       .gated_clk   (cell_clk)
     );
 
+    assign take_upper = (i > 0) && apply_beaten[(i + UE_MAX - 1) % UE_MAX];
+
     always_ff @(posedge cell_clk) begin
       if (!rst_n) begin
         valid <= 1'b0;
-      end else if (insert_first) begin
+      end else if (apply_first) begin
         valid <= i == 0;
-      end else if (take_upper[i]) begin
+      end else if (take_upper) begin
         valid <= cell_valid[(i + UE_MAX - 1) % UE_MAX];
       end else begin
         valid <= 1'b1;
       end
     end
 
-    // contents count only where the cell is valid
+    // contents count only where the cell is valid, so the first insertion
+    // of a symbol, which leaves only cell 0 valid, needs no term here
     always_ff @(posedge cell_clk) begin
-      if (take_upper[i]) begin
+      if (take_upper) begin
         energy <= cell_energy[(i + UE_MAX - 1) % UE_MAX];
         ue <= cell_ue[(i + UE_MAX - 1) % UE_MAX];
         ru <= cell_ru[(i + UE_MAX - 1) % UE_MAX];
         detected <= cell_detected[(i + UE_MAX - 1) % UE_MAX];
       end else begin
-        energy <= insert_energy;
-        ue <= insert_ue;
-        ru <= insert_ru;
-        detected <= insert_detected;
+        energy <= apply_energy;
+        ue <= apply_ue;
+        ru <= apply_ru;
+        detected <= apply_detected;
       end
     end
 
@@ -109,7 +210,7 @@ module srsf_sorter
 
   srsf_clock_gate u_mask_gate (
     .clk         (clk),
-    .enable      (insert_valid),
+    .enable      (apply_valid),
     .in_reset    (in_reset),
     .test_enable (scan_en),
     .gated_clk   (mask_clk)
@@ -118,18 +219,20 @@ module srsf_sorter
   always_ff @(posedge mask_clk) begin
     if (!rst_n) begin
       detected_run <= '0;
-    end else if (insert_valid) begin
-      if (insert_first) begin
-        detected_run <= 64'(insert_detected) << insert_ue;
+    end else if (apply_valid) begin
+      if (apply_first) begin
+        detected_run <= 64'(apply_detected) << apply_ue;
       end else begin
-        detected_run[insert_ue] <= insert_detected;
+        detected_run[apply_ue] <= apply_detected;
       end
     end
   end
 
   // selection copy
-  // the copy is taken in the cycle after the last insertion, so the first
-  // insertion of the next symbol may change the array in that same cycle.
+  // the copy is taken in the cycle after the last insertion is applied, so
+  // the first insertion of the next symbol may change the array in that
+  // same cycle. passes keep symbols' last insertions far apart, so the
+  // slot, symbol and mode are taken from the key.
   logic        copy_pending;
   logic [1:0]  copy_slot;
   logic [7:0]  copy_sym;
@@ -138,6 +241,7 @@ module srsf_sorter
   logic [UE_MAX-1:0] rank_valid;
   logic [5:0]  rank_ue [UE_MAX];
   logic [1:0]  rank_ru [UE_MAX];
+  logic [UE_MAX-1:0] rank_serves [RU_COUNT];
   logic [UE_MAX-1:0] rank_detected;
   logic [63:0] rank_detected_mask;
   logic [7:0]  rank_sym;
@@ -152,7 +256,7 @@ module srsf_sorter
       copy_sym <= '0;
       copy_mode <= '0;
     end else begin
-      copy_pending <= insert_valid && insert_last;
+      copy_pending <= apply_valid && apply_last;
       if (insert_valid && insert_last) begin
         copy_slot <= insert_slot;
         copy_sym <= insert_sym;
@@ -173,9 +277,18 @@ module srsf_sorter
     if (!rst_n) begin
       rank_valid <= '0;
       rank_sym <= '0;
+      for (int r = 0; r < RU_COUNT; r++) begin
+        rank_serves[r] <= '0;
+      end
     end else if (copy_pending) begin
       rank_valid <= cell_valid;
       rank_sym <= copy_sym;
+      // serving masks, so that selection starts from registers
+      for (int r = 0; r < RU_COUNT; r++) begin
+        for (int k = 0; k < UE_MAX; k++) begin
+          rank_serves[r][k] <= cell_valid[k] && cell_detected[k] && (cell_ru[k] == 2'(r));
+        end
+      end
     end
   end
 
@@ -185,7 +298,6 @@ module srsf_sorter
         rank_ue[k] <= cell_ue[k];
         rank_ru[k] <= cell_ru[k];
       end
-      rank_detected <= cell_detected;
       rank_detected_mask <= detected_run;
       rank_slot <= copy_slot;
       rank_mode <= copy_mode;
@@ -202,6 +314,9 @@ module srsf_sorter
 
   // rank read-back
   always_comb begin
+    for (int k = 0; k < UE_MAX; k++) begin
+      rank_detected[k] = rank_serves[0][k] || rank_serves[1][k] || rank_serves[2][k] || rank_serves[3][k];
+    end
     rank_word = '0;
     if (rank_valid[rank_index]) begin
       rank_word[5:0] = rank_ue[rank_index];
@@ -212,21 +327,12 @@ module srsf_sorter
   end
 
   // best rank of a detected ue for each ru
-  logic [UE_MAX-1:0] serves [RU_COUNT];
   logic [RU_COUNT-1:0] best_found;
   logic [5:0]  best_rank [RU_COUNT];
   logic        best_valid;
   logic [1:0]  best_slot;
   logic [1:0]  best_mode;
   logic [63:0] best_detected_mask;
-
-  always_comb begin
-    for (int r = 0; r < RU_COUNT; r++) begin
-      for (int k = 0; k < UE_MAX; k++) begin
-        serves[r][k] = rank_valid[k] && rank_detected[k] && (rank_ru[k] == 2'(r));
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -235,14 +341,14 @@ module srsf_sorter
     end else begin
       best_valid <= select_valid;
       for (int r = 0; r < RU_COUNT; r++) begin
-        best_found[r] <= |serves[r];
+        best_found[r] <= |rank_serves[r];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < RU_COUNT; r++) begin
-      best_rank[r] <= lowest_set(serves[r]);
+      best_rank[r] <= lowest_set(rank_serves[r]);
     end
     best_slot <= rank_slot;
     best_mode <= rank_mode;
@@ -351,12 +457,25 @@ module srsf_sorter
     end
   end
 
+  // lowest set bit, by groups of eight
   function automatic logic [5:0] lowest_set(input logic [UE_MAX-1:0] bits);
-    logic [5:0] index;
+    logic [7:0] group_any;
+    logic [2:0] group_low [8];
+    logic [2:0] group;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |bits[8*g +: 8];
+      group_low[g] = lowest_of_eight(bits[8*g +: 8]);
+    end
+    group = lowest_of_eight(group_any);
+    return {group, group_low[group]};
+  endfunction
+
+  function automatic logic [2:0] lowest_of_eight(input logic [7:0] bits);
+    logic [2:0] index;
     index = '0;
-    for (int k = UE_MAX - 1; k >= 0; k--) begin
+    for (int k = 7; k >= 0; k--) begin
       if (bits[k]) begin
-        index = 6'(k);
+        index = 3'(k);
       end
     end
     return index;
