@@ -33,7 +33,8 @@
       "+test=sections",
       "+test=late",
       "+test=handshake",
-      "+test=reset"
+      "+test=reset",
+      "+test=window"
     ]
   },
   "spec": "doc/specification.rst",

@@ -375,8 +375,11 @@ def case_combs():
     wide.threshold = thresholds_between(case, wide, first)
     case.load_bank(0, wide)
     case.load_bank(1, narrow)
-    case.commit(1, 1)
+
+    # the commit and its header hold fall inside the long sections of symbol 0
     case.start_traffic()
+    case.ahb.append("I 60")
+    case.commit(1, 1)
     send_all(case, first)
     case.symbol(0, first)
     send_all(case, second)
@@ -541,6 +544,35 @@ def case_modes():
                 sections = sections_for(case, s, bank, ru_gains(case, bank, active=3))
             send_all(case, sections)
             case.symbol(s, sections)
+
+    # selective order around rank 47: energies fall from one shift class to the next, each class
+    # is served by one RU, and the RU whose best detected UE is 47 follows those of UEs 44 and 46
+    if m.ue_limit(case.lane_count) == m.UE_MAX:
+        case.wait_not_pending()
+        case.wait_bank_free(1)
+        classes = [u // 8 for u in range(40)] + [5] * 5 + [6] * 2 + [7] + [8] * 8 + [9] * 8
+        ranked = full_bank(case, comb=4, n_re=48, ue_count=m.UE_MAX, mode=m.MODE_SELECTIVE)
+        ranked.ncs = classes
+        ranked.threshold = [0 if u in (44, 46, 47, 48, 63) else m.ENERGY_MAX
+                            for u in range(m.UE_MAX)]
+        case.load_bank(1, ranked)
+        case.commit(14, 1)
+        go = case.flag()
+        case.ahb_set(go)
+        case.ru_wait(go)
+        for x in range(m.RU_COUNT):
+            number = 14 + x
+            owners = ([c % m.RU_COUNT for c in range(5)]
+                      + [(x + k) % m.RU_COUNT for k in (2, 1, 0, 2, 3)])
+            gains = [{c: 9000.0 * 0.8 ** c for c in range(10) if owners[c] == r}
+                     for r in range(m.RU_COUNT)]
+            sections = [case.section(r, number, ranked, gains[r], noise=0.0)
+                        for r in range(m.RU_COUNT)]
+            probe = m.run_symbol(number, ranked, 1, sections, case.lane_count)
+            assert probe.ranks == list(range(m.UE_MAX))
+            assert all(probe.serving[u] == owners[classes[u]] for u in range(m.UE_MAX))
+            send_all(case, sections)
+            case.symbol(number, sections)
     case.finish()
     case.write_files(limit=150000)
     return case
@@ -633,6 +665,7 @@ def case_config():
     case.read(m.reg_comb(1), 0x31)
     case.write(m.reg_bseq(1, 1023), 0x89ABCDEF)
     case.read(m.reg_bseq(1, 1023), 0x89ABCDEF)
+    case.read(m.reg_bseq(1, 1023), 0x89ABCDEF)
     case.regs[1].window = 1
     case.regs[1].ue_count = 1
     case.regs[1].n_re = 4
@@ -696,6 +729,7 @@ def case_config():
     case.read(m.reg_mode(1), banks[3].mode)
     case.check_bank(1)
     case.write(m.reg_bseq(0, 900), 0x01020304)
+    case.read(m.reg_bseq(0, 900), 0x01020304)
     case.read(m.reg_bseq(0, 900), 0x01020304)
 
     # a commit for a symbol whose headers are in is refused, as is one naming the bank in use
@@ -772,8 +806,11 @@ def case_sections():
     def normal(k):
         return sections_for(case, number(k), bank, ru_gains(case, bank, active=2, peak=4000.0))
 
-    # full symbol
+    # full symbol, which ru1 sends twice, so that it holds two ready slices of it
     s0 = normal(0)
+    case.send(1, s0[1])
+    for r in (0, 2, 3):
+        case.ru_idle(r, 300)
     send_all(case, s0)
     case.symbol(number(0), s0)
 
@@ -925,7 +962,7 @@ def case_fabric_reset():
 
     # a fabric reset in mid-traffic, with a read in flight, then a read in the first cycle after it
     case.ahb_wait(egress_flag)
-    case.ahb.append(f"x 0 {m.REG_STATUS:04x} 00000000 3 2")
+    case.ahb.append(f"x 0 {m.REG_STATUS:04x} 00000000 00000000 00000000 3 2")
     case.access(0, m.REG_ID, m.ID_VALUE, 0xFFFFFFFF, RESP_OKAY, 2, 1)
     case.read(m.REG_COMMIT, 3 | (1 << 8) | (1 << 16))
     case.ahb.append("P 2 16 16")
@@ -942,6 +979,7 @@ def case_crossing():
     target = m.reg_window(1)
     witness = m.reg_timeout(1)
     witness_value = 0x1234
+    witness_reset = 4096
     for kind in (2, 1, 3):
         if kind == 2:
             case.write(witness, witness_value)
@@ -952,13 +990,15 @@ def case_crossing():
                 final = 300 + offset + 4
                 case.write(target, old)
                 if write:
-                    case.ahb.append(f"x 1 {target:04x} {new:08x} {offset} {kind}")
+                    case.ahb.append(f"x 1 {target:04x} {new:08x} 00000000 00000000 {offset} {kind}")
                 else:
-                    case.ahb.append(f"x 0 {witness:04x} 00000000 {offset} {kind}")
+                    after = witness_reset if kind & 1 else witness_value
+                    case.ahb.append(f"x 0 {witness:04x} {witness_value:08x} {after:08x} ffffffff "
+                                    f"{offset} {kind}")
                 if kind & 1:
                     case.poll(m.REG_FSTATUS, 0, 1)
                     case.read(target, 12)
-                    case.read(witness, 4096)
+                    case.read(witness, witness_reset)
                     case.du.append("a")
                 elif write:
                     case.ahb.append(f"t {target:04x} {old:08x} {new:08x} ffffffff")

@@ -43,6 +43,7 @@ WAIT = 1 << 9
 BLOCK = 1 << 10
 RACE = 1 << 11
 EARLY = 1 << 12
+AHEAD = 1 << 13
 
 # symbol flags
 PRESENT = 1 << 0
@@ -144,7 +145,7 @@ class Case:
         self.sections.append(dict(first=first, count=beat_count, symbol=0, flags=FLUSH))
 
     def section(self, symbol, res_in, tag=None, late=False, wait=None, block=0, gap=0,
-                hold=False, early=False, absent_beat=None, race=None, reset_beat=None):
+                hold=False, early=False, absent_beat=None, race=None, ahead=False, reset_beat=None):
         symbol &= 0xFF
         self.used.add(symbol)
         flags = 0
@@ -189,7 +190,7 @@ class Case:
             flags |= ABSENT
             record["absent"] = absent_beat
             if race is not None:
-                flags |= RACE
+                flags |= RACE | (AHEAD if ahead else 0)
                 record["race"] = race & 0xFFFFFFFF
         if reset_beat is not None:
             assert 0 < reset_beat < len(beats)
@@ -371,6 +372,49 @@ def ue_signal(base, ues, comb, rng, noise=0):
     return out
 
 
+def boundary_product(c, s, rail_q, below, reach):
+    """The smallest product whose rotation by (c, s) lies exactly on a rounding boundary."""
+    modulus = 1 << 14
+    target = (1 << 13) if below else (1 << 13) - 1
+    # the sum before the shift is a p_i + b p_q, with b p_q solved modulo 2^14
+    a, b = (-s, c) if rail_q else (c, s)
+    g = math.gcd(b, modulus)
+    step = modulus // g
+    best = None
+    for p_i in range(-reach, reach + 1):
+        rest = (target - a * p_i) % modulus
+        if rest % g:
+            continue
+        p_q = (rest // g) * pow((b // g) % step, -1, step) % step
+        p_q -= step * ((p_q + step // 2) // step)
+        if abs(p_q) <= reach and (best is None or max(abs(p_i), abs(p_q)) < max(map(abs, best))):
+            best = (p_i, p_q)
+    return best
+
+
+def rounding_slice(rng, ncs, comb, n_re, lane_count, first=0, reach=2000):
+    """Kept REs whose products, with a base sequence of -1, put one lane's rotation of each RE
+    exactly on a rounding boundary, either rail and either side in turn."""
+    passes = len(ncs) // lane_count
+    kept = []
+    for n in range(n_re):
+        turn = first + n
+        order = [(turn // lane_count + k) % passes * lane_count + (turn + k) % lane_count
+                 for k in range(len(ncs))]
+        found = None
+        for ue in order:
+            k = model.phase_index(ncs[ue], n, comb)
+            if k % 6:
+                found = boundary_product(model.PHASE_COS[k], model.PHASE_SIN[k], (turn // 16) % 2,
+                                         (turn // 32) % 2, reach)
+            if found:
+                break
+        if found is None:
+            found = (rng.randint(-reach, reach), rng.randint(-reach, reach))
+        kept.append((-found[0], -found[1]))
+    return kept
+
+
 # cases
 
 def case_workload():
@@ -503,6 +547,22 @@ def case_saturate():
     case.commit(98, 1)
     case.section(98, case.spread([(-32768, -32768)] * 816, 4, 0))
     case.start(98, 8, 816, 11, ncs=[0, 0, 1, 2, 3, 4, 6, 11], base=[(-32768, -32768)] * 816)
+
+    # rotations on their rounding boundaries, so that an error of one in either rail shows
+    lanes = case.lane_count
+    plans = [(0, 4, [1, 2, 4, 5, 7, 8, 10, 11, 13, 14, 1, 5, 2, 10, 7, 11]),
+             (1, 2, [1, 3, 5, 7, 9, 11, 13, 15, 3, 5, 7, 1, 15, 13, 11, 9])]
+    symbol = 99
+    for bank, comb, pattern in plans:
+        ncs = [pattern[u % len(pattern)] for u in range(2 * lanes)]
+        case.cfg_write(bank, comb, 0, 64)
+        case.commit(symbol, bank)
+        for k in range(2):
+            kept = rounding_slice(case.rng, ncs, comb, 64, lanes, first=64 * k)
+            case.section(symbol + k, case.spread(kept, comb, 0))
+        for k in range(2):
+            case.start(symbol + k, 2 * lanes, 1, 0, ncs=ncs, base=[(-32768, 0)] * 64)
+        symbol += 2
     return case
 
 
@@ -584,6 +644,21 @@ def case_late():
     case.section(34, [], late=True)
     case.exact(35)
     case.start(35, 16, 16, 8)
+
+    # a second section of 36 whose header is accepted in the cycle that 36 starts
+    case.exact(36)
+    case.start(36, 8, 8, 8)
+    case.exact(36, late=True, wait=case.started())
+
+    # a header alone racing the start without this RU, the start requested after the header is
+    # taken, before it is presented, or while it waits at the port
+    races = [(-3, False), (-2, False), (-1, False), (1, False), (2, False), (3, False),
+             (1, True), (2, True), (3, True)]
+    for k, (delay, ahead) in enumerate(races):
+        case.section(37 + k, [], absent_beat=0, race=delay, ahead=ahead, gap=100)
+        case.start(37 + k, 8, 8, 8, present=False, sync=True)
+    case.exact(46)
+    case.start(46, 16, 16, 8)
     return case
 
 
@@ -640,8 +715,25 @@ def case_reset():
     return case
 
 
+def case_window():
+    case = Case("window", 20, ingress_gap=0, hold_gap=0)
+    case.flush(3)
+    case.cfg_write(0, 2, 0, 16)
+    case.exact(80)
+    case.start(80, 8, 4, 8)
+
+    # a header alone taken in the cycle after the start without this RU, while the window that
+    # the start has not yet closed still lets it in as next
+    for k, (delay, ahead) in enumerate([(0, False), (0, True)]):
+        case.section(81 + k, [], absent_beat=0, race=delay, ahead=ahead, gap=100)
+        case.start(81 + k, 8, 8, 8, present=False, sync=True)
+    case.exact(83)
+    case.start(83, 8, 4, 8)
+    return case
+
+
 BUILDERS = [case_workload, case_comb2, case_comb4, case_small, case_shifts, case_saturate, case_sections,
-            case_late, case_handshake, case_reset]
+            case_late, case_handshake, case_reset, case_window]
 
 
 def main():

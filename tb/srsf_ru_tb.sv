@@ -56,6 +56,7 @@ module srsf_ru_tb;
   localparam int F_BLOCK = 10;
   localparam int F_RACE = 11;
   localparam int F_EARLY = 12;
+  localparam int F_AHEAD = 13;
 
   // symbol record
   localparam int Y_SYMBOL = 0;
@@ -430,6 +431,23 @@ module srsf_ru_tb;
     ru_axis_tvalid = 1'b0;
   endtask
 
+  // the racing start is requested lead cycles after the beat is presented, or once it is taken
+  task automatic accept_racing(input int lead);
+    logic requested;
+    requested = 1'b0;
+    do begin
+      if (!requested && lead == 0) begin
+        absent_requests = absent_requests + 1;
+        requested = 1'b1;
+      end
+      lead--;
+      step();
+    end while (!edge_ready);
+    if (!requested)
+      absent_requests = absent_requests + 1;
+    ru_axis_tvalid = 1'b0;
+  endtask
+
   task automatic run_section(input int s);
     int unsigned flags;
     int unsigned setting;
@@ -488,7 +506,8 @@ module srsf_ru_tb;
         step();
       // a racing start is requested race cycles before the beat, or after it for a negative race
       race = sec(s, S_RACE);
-      if (flags[F_ABSENT] && b == int'(sec(s, S_ABSENT)) && !(flags[F_RACE] && race < 0)) begin
+      if (flags[F_ABSENT] && b == int'(sec(s, S_ABSENT))
+          && !(flags[F_RACE] && (race < 0 || flags[F_AHEAD]))) begin
         request = absent_requests + 1;
         absent_requests = request;
         if (flags[F_RACE])
@@ -507,8 +526,12 @@ module srsf_ru_tb;
         flush = 1'b1;
         present(s, b, 1'b0, 1'b1);
       end
-      accept();
-      if (flags[F_ABSENT] && b == int'(sec(s, S_ABSENT)) && flags[F_RACE] && race < 0) begin
+      if (flags[F_ABSENT] && b == int'(sec(s, S_ABSENT)) && flags[F_RACE] && flags[F_AHEAD])
+        accept_racing(race);
+      else
+        accept();
+      if (flags[F_ABSENT] && b == int'(sec(s, S_ABSENT)) && flags[F_RACE] && race < 0
+          && !flags[F_AHEAD]) begin
         repeat (-race - 1) step();
         absent_requests = absent_requests + 1;
       end
@@ -708,7 +731,6 @@ module srsf_ru_tb;
   int e_kind [32];
   int e_section [32];
   int unsigned e_deadline [32];
-  logic e_optional [32];
   int e_count = 0;
   logic sym_next_valid_last = 1'b0;
   logic [7:0] sym_next_last = '0;
@@ -849,21 +871,29 @@ module srsf_ru_tb;
         m_sym[slot] = symbol;
         m_bank[slot] = expected_bank;
         m_tag[slot] = ru_axis_tdata[39:8];
-        m_short[slot] = flags[F_SHORT];
+        m_short[slot] = flags[F_SHORT] || ru_axis_tlast;
         m_hdr_valid = 1'b1;
         m_hdr_latest = symbol;
         for (int kind = 0; kind < 3; kind++)
-          if (flags[kind == 0 ? F_SHORT : kind == 1 ? F_LONG : F_LATE]) begin
+          if (!flags[F_RACE] && flags[kind == 0 ? F_SHORT : kind == 1 ? F_LONG : F_LATE]) begin
             e_kind[e_count] = kind;
             e_section[e_count] = beat_section;
             e_deadline[e_count] = 0;
-            e_optional[e_count] = flags[F_RACE];
             e_count++;
           end
         last_change = cycle;
       end
       if (handshake && !beat_flush && ru_axis_tlast) begin
         slot = find_slot(FILL, symbol);
+
+        // a section racing its start is late once the start has been given, else it ends as
+        // usual, which for a header alone is short
+        if (flags[F_RACE] && (late_now || beat_header)) begin
+          e_kind[e_count] = late_now ? 2 : 0;
+          e_section[e_count] = beat_section;
+          e_deadline[e_count] = 0;
+          e_count++;
+        end
         if (flags[F_LATE] && (!flags[F_RACE] || late_now)) begin
           if (slot >= 0)
             m_state[slot] = FREE;
@@ -924,21 +954,18 @@ module srsf_ru_tb;
               e_kind[i] = e_kind[i + 1];
               e_section[i] = e_section[i + 1];
               e_deadline[i] = e_deadline[i + 1];
-              e_optional[i] = e_optional[i + 1];
             end
             e_count--;
           end
         end
       if (e_count > 0 && e_deadline[0] != 0 && cycle > e_deadline[0]) begin
-        if (!e_optional[0])
-          fail($sformatf("no %s event for the section of symbol %0d",
-                         e_kind[0] == 0 ? "short" : e_kind[0] == 1 ? "long" : "late",
-                         sec(e_section[0], S_SYMBOL)));
+        fail($sformatf("no %s event for the section of symbol %0d",
+                       e_kind[0] == 0 ? "short" : e_kind[0] == 1 ? "long" : "late",
+                       sec(e_section[0], S_SYMBOL)));
         for (int i = 0; i < e_count - 1; i++) begin
           e_kind[i] = e_kind[i + 1];
           e_section[i] = e_section[i + 1];
           e_deadline[i] = e_deadline[i + 1];
-          e_optional[i] = e_optional[i + 1];
         end
         e_count--;
       end
@@ -1002,7 +1029,10 @@ module srsf_ru_tb;
   int got = 0;
   logic [63:0] seen = '0;
   int unsigned first_energy = 0;
+  int unsigned last_pass_end = 0;
   logic [31:0] pass_energy [L];
+  logic [5:0] held_ue = '0;
+  logic [31:0] held_value = '0;
 
   // shifts equal modulo n_cs_max rotate alike
   function automatic logic same_shift(input int record, input int a, input int b);
@@ -1030,7 +1060,15 @@ module srsf_ru_tb;
       got = 0;
       seen = '0;
     end else if (loaded) begin
+      // between passes the energy port keeps its last values
+      if (energy_valid === 1'b0 && q_count == 0
+          && cycle - last_pass_end > (energy_latency == 0 ? 64 : energy_latency) + L + 2
+          && (energy_ue !== held_ue || energy_value !== held_value))
+        fail($sformatf("energy_ue %0d energy_value %0d changed from %0d %0d with no energy due",
+                       energy_ue, energy_value, held_ue, held_value));
+
       if (seq_valid && seq_last) begin
+        last_pass_end = cycle;
         q_record[q_count] = seq_record;
         q_pass[q_count] = seq_pass;
         q_cycle[q_count] = cycle - 1;
@@ -1108,6 +1146,8 @@ module srsf_ru_tb;
       end
     end
     passes_open <= q_count;
+    held_ue <= energy_ue;
+    held_value <= energy_value;
   end
 
   // hold port reads and releases
@@ -1286,7 +1326,8 @@ module srsf_ru_tb;
                          addr_history[HOLD_LATENCY-1], sym_history[HOLD_LATENCY-1], hold_rsp_data,
                          expect_history[HOLD_LATENCY-1]));
         hold_reads_checked++;
-      end
+      end else if (hold_rsp_data !== '0)
+        fail($sformatf("hold_rsp_data %h with hold_rsp_valid low", hold_rsp_data));
     end
     for (int i = HOLD_LATENCY - 1; i > 0; i--) begin
       expect_history[i] <= expect_history[i - 1];

@@ -180,6 +180,7 @@ module srsf_tb;
 
   // resets
   longint core_reset_cycle = 0;
+  longint core_release_cycle = 0;
   bit abort_pending = 1'b1;
 
   function automatic int random_length(input longint requested);
@@ -207,6 +208,7 @@ module srsf_tb;
         abort_pending = 1'b1;
         repeat (core_length) @(negedge core_clk);
         core_rst_n = 1'b1;
+        core_release_cycle = cycle;
         core_release_time = $realtime;
       end
       if (kind & 2) begin
@@ -234,6 +236,7 @@ module srsf_tb;
       begin
         repeat (core_length) @(negedge core_clk);
         core_rst_n = 1'b1;
+        core_release_cycle = cycle;
       end
       begin
         repeat (fabric_length) @(negedge fabric_clk);
@@ -282,15 +285,24 @@ module srsf_tb;
     end
   end
 
+  // an RE beat inside a section, and the tlast of one that is discarded, are taken in the cycle
+  // they are offered, away from core resets
   task automatic ru_beat(input int r, input longint gap, input int attr, input logic last,
-                         input logic [127:0] data);
+                         input logic [127:0] data, input bit in_section);
+    longint offered;
+    longint reset_before;
     repeat (gap) @(negedge core_clk);
     ru_tvalid[r] <= 1'b1;
     ru_tdata[r] <= data;
     ru_tlast[r] <= last;
     ru_attr[r] <= attr;
+    offered = cycle;
+    reset_before = core_reset_cycle;
     do @(negedge core_clk); while (!ru_fire[r]);
     ru_tvalid[r] <= 1'b0;
+    if (in_section && cycle - offered > 1 && core_rst_n && core_reset_cycle == reset_before
+        && offered - core_release_cycle > 32)
+      fail($sformatf("ru%0d RE beat inside a section waited %0d cycles", r, cycle - offered - 1));
   endtask
 
   task automatic ru_stream(input int r);
@@ -307,10 +319,10 @@ module srsf_tb;
           gap = read_int(fd_ru[r]);
           attr = int'(read_int(fd_ru[r]));
           last = read_int(fd_ru[r]) != 0;
-          ru_beat(r, gap, attr, last, read_hex(fd_ru[r]));
+          ru_beat(r, gap, attr, last, read_hex(fd_ru[r]), 1'b0);
         end
-        "d": ru_beat(r, 0, attr, 1'b0, read_hex(fd_ru[r]));
-        "l": ru_beat(r, 0, attr, 1'b1, read_hex(fd_ru[r]));
+        "d": ru_beat(r, 0, attr, 1'b0, read_hex(fd_ru[r]), 1'b1);
+        "l": ru_beat(r, 0, attr, 1'b1, read_hex(fd_ru[r]), attr < 0);
         "I": repeat (read_int(fd_ru[r])) @(negedge core_clk);
         "F": flags[read_int(fd_ru[r])] = 1'b1;
         "W": begin
@@ -528,7 +540,8 @@ module srsf_tb;
     end
     ahb_hsel <= 1'b0;
     ahb_htrans <= 2'b00;
-    ahb_hwdata <= wdata;
+    // a read's data phase carries unrelated hwdata, which the slave must ignore
+    ahb_hwdata <= write ? wdata : $urandom;
     waits = 0;
     forever begin
       @(negedge fabric_clk);
@@ -655,10 +668,13 @@ module srsf_tb;
         end
         "x": begin
           // an access with a reset that starts a number of fabric cycles after its address
-          // phase, or before it for a negative number
+          // phase, or before it for a negative number. A read that is answered OKAY returns
+          // the register as it was before or after the reset.
           write = read_int(fd_ahb);
           address = read_hex(fd_ahb);
           data = read_hex(fd_ahb);
+          other = read_hex(fd_ahb);
+          mask = read_hex(fd_ahb);
           offset = read_int(fd_ahb);
           kind = read_int(fd_ahb);
           fork
@@ -671,6 +687,12 @@ module srsf_tb;
               ahb_reset(int'(kind), 16, 16);
             end
           join
+          if (result == 1 && !kind[0])
+            fail($sformatf("ahb access to %h answered ERROR in a fabric reset alone", address));
+          if (!write && result == 0 && (rdata & mask) !== (data & mask)
+              && (rdata & mask) !== (other & mask))
+            fail($sformatf("ahb read %h racing a reset: got %h, expected %h or %h", address, rdata,
+                           data, other));
         end
         "P": begin
           kind = read_int(fd_ahb);
