@@ -183,9 +183,12 @@ module srsf_ingress
   end
 
   // beat register
+  // The gate opens whenever the port may take a beat, a register alone,
+  // because tlast reaches the gate's enable too late through the handshake.
+  // A beat that is not taken is loaded but never used, as beat_valid stays low.
   srsf_clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (handshake),
+    .enable      (ready_other),
     .in_reset    (~rst_n),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
