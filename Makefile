@@ -1,4 +1,4 @@
-THREADS ?= 4
+THREADS ?= 8
 PYTHON ?= python3
 
 ifeq ($(strip $(FLOW_HOME)),)
@@ -11,7 +11,7 @@ include tools/tools.mk
 STAGE = $(PYTHON) flow/scripts/stage.py
 
 .PHONY: all setup
-all: place-top
+all: gds-top
 
 # kit without the withdrawn macro
 KIT_STAMP := build/kit.sha
@@ -25,6 +25,7 @@ corner_libs = $(foreach vt,LVT RVT SLVT,\
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group).lib.gz) \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 SLOW_LIBS := $(call corner_libs,SS)
+TYPICAL_LIBS := $(call corner_libs,TT)
 FAST_LIBS := $(call corner_libs,FF)
 MACRO_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -38,6 +39,9 @@ PNR_DONT_USE ?= $(filter-out SDF*,$(DONT_USE))
 
 RTL_PACKAGE := rtl/srsf_pkg.sv
 RTL_SOURCES ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+# the partition reads its own units only, so that a change at the top keeps it
+RU_SOURCES ?= $(filter rtl/%,$(file < tb/srsf_ru_tb.f))
+TOP_SOURCES ?= $(RTL_SOURCES)
 
 SYNTH_ENV = SYNTH_THREADS=$(THREADS) \
   SYNTH_LEFS="$(TECH_LEFS) $(MACRO_LEF)" \
@@ -47,22 +51,35 @@ SYNTH_ENV = SYNTH_THREADS=$(THREADS) \
   SYNTH_SDC_DIR=/opt/signoff
 
 FLOORPLAN_SCRIPTS := flow/scripts/wire_rc.tcl flow/scripts/scan_swap.tcl
-PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/vt_cap.tcl \
+PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/vt_cap.tcl tools/repair_settings.tcl \
   flow/scripts/partition_feeds.py \
   flow/scripts/export.tcl flow/scripts/report_timing.tcl flow/scripts/picture.tcl
-CTS_SCRIPTS := flow/scripts/post_cts.tcl flow/scripts/vt_cap.tcl
+CTS_SCRIPTS := flow/scripts/pre_cts.tcl flow/scripts/memory_clocks.tcl flow/scripts/post_cts.tcl flow/scripts/vt_cap.tcl
+GRT_SCRIPTS := flow/scripts/pre_grt.tcl flow/scripts/post_grt.tcl flow/scripts/vt_cap.tcl
+ROUTE_SCRIPTS := flow/scripts/check_route.py flow/scripts/export.tcl flow/scripts/report_routed.tcl
+ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/vt_cap.tcl flow/scripts/corners.tcl
+GDS_SCRIPTS := flow/scripts/export.tcl flow/scripts/report_routed.tcl flow/scripts/corners.tcl flow/scripts/picture.tcl
+
+# settings that each stage reads; floorplan and placement take the rest
+CTS_VARS := PRE_CTS_TCL MEMORY_CLOCK_PINS CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL HOLD_SLACK_MARGIN
+GRT_VARS := GLOBAL_ROUTE_ARGS PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR ROUTING_LAYER_ADJUSTMENT
+ROUTE_VARS := DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION FILL_CELLS
+ECO_VARS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+GDS_VARS := PRE_FINAL_REPORT_TCL ADDITIONAL_GDS GDS_ALLOW_EMPTY PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
+LATE_VARS := $(CTS_VARS) $(GRT_VARS) $(ROUTE_VARS) $(ECO_VARS) $(GDS_VARS)
 
 # the stock flow on one level
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(2) \
   PROJECT_DIR=$(CURDIR) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_PATH) \
-  DONT_USE_CELLS="$(PNR_DONT_USE)" $(3)
+  DONT_USE_CELLS="$(PNR_DONT_USE)" $(PNR_FLOW_SETTINGS) $(3)
 
 # partition
 RU := srsf_ru
 RU_BUILD ?= build/srsf_ru
 RU_SDC ?= constraints/srsf_ru_flow.sdc
 RU_FUNC_SDC ?= constraints/srsf_ru_func.sdc
+RU_SDC_FILES = $(RU_SDC) $(wildcard constraints/srsf_ru_*.sdc) constraints/variation.sdc
 RU_BLACKBOXES := none
 RU_SYNTH_LIBS := $(SLOW_LIBS) $(MACRO_LIB)
 RU_LEFS := $(TECH_LEFS) $(MACRO_LEF)
@@ -76,47 +93,51 @@ RU_TOP_SUPPLY_LAYER := M5
 RU_OLD_MACRO_AREA := 5618
 RU_CHECK_ARGS = --counts $(RU_BUILD)/synth/counts.txt --old-macro-area $(RU_OLD_MACRO_AREA)
 
-# top, with the placed partition's abstract
+# top, with the finished partition's views
 TOP := srsf_top
 TOP_BUILD ?= build/srsf_top
 TOP_SDC ?= constraints/srsf_top_flow.sdc
 TOP_FUNC_SDC ?= constraints/srsf_top_func.sdc
+TOP_SDC_FILES = $(TOP_SDC) $(wildcard constraints/srsf_top_*.sdc) constraints/variation.sdc
 RU_ABSTRACT = $(RU_BUILD)/abstract
 TOP_BLACKBOXES := $(RU)
 TOP_SYNTH_LIBS = $(SLOW_LIBS) $(MACRO_LIB) $(RU_ABSTRACT)/$(RU)_slow.lib
 TOP_LEFS = $(TECH_LEFS) $(MACRO_LEF) $(RU_ABSTRACT)/$(RU).lef
-TOP_ORFS_ARGS = TOP_SDC=$(TOP_SDC) RU_ABSTRACT=$(RU_ABSTRACT)
+TOP_ORFS_ARGS = TOP_SDC=$(TOP_SDC) RU_ABSTRACT=$(RU_ABSTRACT) RU_BUILD=$(RU_BUILD)
 TOP_FLOORPLAN_SCRIPTS := flow/scripts/top_macros.tcl flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl
 TOP_PLACE_SCRIPTS := tools/passthru_routing.tcl
-TOP_INPUTS = $(RU_BUILD)/stamps/abstract.sha
-TOP_DEPENDS := abstract-ru
+TOP_INPUTS = $(RU_BUILD)/stamps/views.sha
+TOP_DEPENDS := views-ru
+TOP_GDS_INPUTS = $(RU_STAMPS)/gds.sha
 TOP_TOP_LAYER := M7
 TOP_TOP_SUPPLY_LAYER := M9
 TOP_OLD_MACRO_AREA := 0
 TOP_CHECK_ARGS :=
 # feed points of the partition's own IR-drop run, where the mesh lands on it
 TOP_AFTER_PLACE = $(PYTHON) flow/scripts/partition_feeds.py --top-def $(TOP_BUILD)/placed.def \
-  --partition-def $(RU_BUILD)/placed.def --instance u_ru0 > $(TOP_BUILD)/reports/partition_feeds.toml
+  --partition-def $(RU_BUILD)/final.def --instance u_ru0 > $(TOP_BUILD)/reports/partition_feeds.toml
 
 # stages of one level: synthesis, floorplan, placement, clock tree, routing, GDS
 define level
 $(1)_RESULTS = $$($(1)_BUILD)/results/asap7/$$($(1))/base
 $(1)_STAMPS = $$($(1)_BUILD)/stamps
 $(1)_ORFS = $$(call orfs,$$($(1)),$$($(1)_BUILD),$$($(1)_ORFS_ARGS) $$(1))
+$(1)_TIMES = $$($(1)_BUILD)/reports/stage_times.tsv
 
-.PHONY: synth-$(2) floorplan-$(2) place-$(2) cts-$(2) route-$(2) gds-$(2) do-synth-$(2) do-place-$(2)
+.PHONY: synth-$(2) floorplan-$(2) place-$(2) cts-$(2) grt-$(2) route-$(2) eco-$(2) gds-$(2)
+.PHONY: do-synth-$(2) do-place-$(2) do-route-$(2) do-eco-$(2) do-gds-$(2)
 synth-$(2): setup $$($(1)_DEPENDS)
-	@$$(STAGE) --name synth-$(2) --stamp $$($(1)_STAMPS)/synth.sha \
-	  --input $$(KIT_STAMP) --input $$(SYNTH_SCRIPT) --input tools/tools.mk --input $$($(1)_SDC) $$(foreach f,$$(RTL_SOURCES) $$($(1)_INPUTS),--input $$(f)) \
+	@$$(STAGE) --name synth-$(2) --stamp $$($(1)_STAMPS)/synth.sha --times $$($(1)_TIMES) \
+	  --input $$(KIT_STAMP) --input $$(SYNTH_SCRIPT) --input tools/tools.mk $$(foreach f,$$($(1)_SDC_FILES),--input $$(f)) $$(foreach f,$$($(1)_SOURCES) $$($(1)_INPUTS),--input $$(f)) \
 	  --input flow/scripts/count_cells.py \
-	  --value '$$(RTL_SOURCES) $$($(1)_SYNTH_LIBS) $$($(1)_BLACKBOXES) $$(DONT_USE)' \
+	  --value '$$($(1)_SOURCES) $$($(1)_SYNTH_LIBS) $$($(1)_BLACKBOXES) $$(DONT_USE)' \
 	  --output $$($(1)_BUILD)/synth.v --output $$($(1)_RESULTS)/1_synth.odb \
 	  -- $$(MAKE) --no-print-directory do-synth-$(2)
 
 do-synth-$(2):
 	mkdir -p $$($(1)_BUILD)/synth $$($(1)_RESULTS)
 	$$(SYNTH_ENV) SYNTH_TOP=$$($(1)) SYNTH_OUT=$$($(1)_BUILD)/synth SYNTH_SDC=$$($(1)_SDC) \
-	  SYNTH_LIBS="$$($(1)_SYNTH_LIBS)" SYNTH_SOURCES="$$(RTL_SOURCES)" SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
+	  SYNTH_LIBS="$$($(1)_SYNTH_LIBS)" SYNTH_SOURCES="$$($(1)_SOURCES)" SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
 	  $$(SYNTH_CMD) > $$($(1)_BUILD)/synth/synth.log 2>&1 || (tail -20 $$($(1)_BUILD)/synth/synth.log; exit 1)
 	cp $$($(1)_BUILD)/synth/synth.v $$($(1)_BUILD)/synth.v
 	cp $$($(1)_BUILD)/synth/synth.v $$($(1)_RESULTS)/1_2_yosys.v
@@ -126,15 +147,15 @@ do-synth-$(2):
 	$$(call $(1)_ORFS,do-1_synth)
 
 floorplan-$(2): synth-$(2)
-	@$$(STAGE) --name floorplan-$(2) --stamp $$($(1)_STAMPS)/floorplan.sha \
-	  --input $$($(1)_STAMPS)/synth.sha --input flow/$$($(1))/config.mk --input tools/tools.mk \
+	@$$(STAGE) --name floorplan-$(2) --stamp $$($(1)_STAMPS)/floorplan.sha --times $$($(1)_TIMES) \
+	  --input $$($(1)_STAMPS)/synth.sha --config flow/$$($(1))/config.mk --skip-vars '$$(LATE_VARS)' --input tools/tools.mk \
 	  $$(foreach f,$$(FLOORPLAN_SCRIPTS) $$($(1)_FLOORPLAN_SCRIPTS),--input $$(f)) \
 	  --value '$$(PNR_DONT_USE) $$(THREADS)' --output $$($(1)_RESULTS)/2_floorplan.odb \
 	  -- $$(call $(1)_ORFS,do-floorplan)
 
 place-$(2): floorplan-$(2)
-	@$$(STAGE) --name place-$(2) --stamp $$($(1)_STAMPS)/place.sha \
-	  --input $$($(1)_STAMPS)/floorplan.sha --input flow/$$($(1))/config.mk \
+	@$$(STAGE) --name place-$(2) --stamp $$($(1)_STAMPS)/place.sha --times $$($(1)_TIMES) \
+	  --input $$($(1)_STAMPS)/floorplan.sha --config flow/$$($(1))/config.mk --skip-vars '$$(LATE_VARS)' \
 	  $$(foreach f,$$(PLACE_SCRIPTS) $$($(1)_PLACE_SCRIPTS),--input $$(f)) \
 	  --output $$($(1)_RESULTS)/3_place.odb --output $$($(1)_BUILD)/placed.def \
 	  -- $$(MAKE) --no-print-directory do-place-$(2)
@@ -145,22 +166,62 @@ do-place-$(2):
 	$$($(1)_AFTER_PLACE)
 
 cts-$(2): place-$(2)
-	@$$(STAGE) --name cts-$(2) --stamp $$($(1)_STAMPS)/cts.sha \
-	  --input $$($(1)_STAMPS)/place.sha --input flow/$$($(1))/config.mk $$(foreach f,$$(CTS_SCRIPTS),--input $$(f)) \
+	@$$(STAGE) --name cts-$(2) --stamp $$($(1)_STAMPS)/cts.sha --times $$($(1)_TIMES) \
+	  --input $$($(1)_STAMPS)/place.sha --config flow/$$($(1))/config.mk --vars '$$(CTS_VARS)' \
+	  $$(foreach f,$$(CTS_SCRIPTS),--input $$(f)) \
 	  --output $$($(1)_RESULTS)/4_cts.odb \
 	  -- $$(call $(1)_ORFS,do-cts)
 
-route-$(2): cts-$(2)
-	@$$(STAGE) --name route-$(2) --stamp $$($(1)_STAMPS)/route.sha \
-	  --input $$($(1)_STAMPS)/cts.sha --input flow/$$($(1))/config.mk \
-	  --output $$($(1)_RESULTS)/5_route.odb \
-	  -- $$(call $(1)_ORFS,do-route)
+# global routing fails on overflow, so detailed routing starts only from a clean one
+grt-$(2): cts-$(2)
+	@$$(STAGE) --name grt-$(2) --stamp $$($(1)_STAMPS)/grt.sha --times $$($(1)_TIMES) \
+	  --input $$($(1)_STAMPS)/cts.sha --config flow/$$($(1))/config.mk --vars '$$(GRT_VARS)' \
+	  $$(foreach f,$$(GRT_SCRIPTS),--input $$(f)) \
+	  --output $$($(1)_RESULTS)/5_1_grt.odb \
+	  -- $$(call $(1)_ORFS,do-5_1_grt)
 
-gds-$(2): route-$(2)
-	@$$(STAGE) --name gds-$(2) --stamp $$($(1)_STAMPS)/gds.sha \
-	  --input $$($(1)_STAMPS)/route.sha --input flow/$$($(1))/config.mk \
-	  --output $$($(1)_RESULTS)/6_final.gds \
-	  -- $$(call $(1)_ORFS,do-finish do-gds)
+route-$(2): grt-$(2)
+	@$$(STAGE) --name route-$(2) --stamp $$($(1)_STAMPS)/route.sha --times $$($(1)_TIMES) \
+	  --input $$($(1)_STAMPS)/grt.sha --config flow/$$($(1))/config.mk --vars '$$(ROUTE_VARS)' \
+	  $$(foreach f,$$(ROUTE_SCRIPTS),--input $$(f)) \
+	  --output $$($(1)_RESULTS)/5_3_fillcell.odb --output $$($(1)_BUILD)/routed.def \
+	  -- $$(MAKE) --no-print-directory do-route-$(2)
+
+do-route-$(2):
+	$$(call $(1)_ORFS,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$$(PYTHON) flow/scripts/check_route.py $$($(1)_BUILD)/reports/asap7/$$($(1))/base/5_route_drc.rpt
+	$$(MAKE) --no-print-directory LEVEL=$(1) STAGE_ODB=5_route VIEW=routed export-routed
+
+# The ECO starts from the router's own database every time and leaves the
+# database that the GDS stage reads (5_route.odb), so that it can be rerun.
+eco-$(2): route-$(2)
+	@$$(STAGE) --name eco-$(2) --stamp $$($(1)_STAMPS)/eco.sha --times $$($(1)_TIMES) \
+	  --input $$($(1)_STAMPS)/route.sha --config flow/$$($(1))/config.mk --vars '$$(ECO_VARS)' \
+	  $$(foreach f,$$(ECO_SCRIPTS),--input $$(f)) --input $$($(1)_SDC) \
+	  --output $$($(1)_RESULTS)/5_route.odb --output $$($(1)_BUILD)/reports/eco.log \
+	  -- $$(MAKE) --no-print-directory do-eco-$(2)
+
+do-eco-$(2):
+	$$(call $(1)_ORFS,run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) \
+	  > $$($(1)_BUILD)/reports/eco.log 2>&1 || (tail -20 $$($(1)_BUILD)/reports/eco.log; exit 1)
+	cp $$($(1)_RESULTS)/5_4_eco.odb $$($(1)_RESULTS)/5_route.odb
+
+gds-$(2): eco-$(2)
+	@$$(STAGE) --name gds-$(2) --stamp $$($(1)_STAMPS)/gds.sha --times $$($(1)_TIMES) \
+	  --input $$($(1)_STAMPS)/eco.sha --config flow/$$($(1))/config.mk --vars '$$(GDS_VARS)' \
+	  $$(foreach f,$$(GDS_SCRIPTS) $$($(1)_GDS_INPUTS),--input $$(f)) \
+	  --output $$($(1)_BUILD)/final.gds --output $$($(1)_BUILD)/final.def --output $$($(1)_BUILD)/final.v \
+	  -- $$(MAKE) --no-print-directory do-gds-$(2)
+
+do-gds-$(2):
+	rm -f $$($(1)_RESULTS)/6_*
+	$$(call $(1)_ORFS,do-finish do-gds)
+	cp $$($(1)_RESULTS)/6_final.gds $$($(1)_BUILD)/final.gds
+	$$(MAKE) --no-print-directory LEVEL=$(1) STAGE_ODB=6_final VIEW=final export-routed
+	cp $$($(1)_RESULTS)/6_final.def $$($(1)_BUILD)/final.def
+	cp $$($(1)_RESULTS)/6_final.v $$($(1)_BUILD)/final.v
+	$$(PYTHON) scripts/check_withdrawn.py $$($(1)_BUILD)
+	$$(PYTHON) scripts/check_vt.py $$($(1)_BUILD)/final.def
 
 .PHONY: check-floorplan-$(2) check-vt-$(2)
 check-floorplan-$(2):
@@ -176,22 +237,23 @@ endef
 $(eval $(call level,RU,ru))
 $(eval $(call level,TOP,top))
 
-# abstract of the placed partition, one corner a session so that each view
+# views of the finished partition for the top: its LEF and one timing view
+# for each corner, each written in a session of its own so that every view
 # keeps its own clock-to-output
-.PHONY: abstract-ru do-abstract-ru
-abstract-ru: place-ru
-	@$(STAGE) --name abstract-ru --stamp $(RU_STAMPS)/abstract.sha \
-	  --input $(RU_STAMPS)/place.sha --input flow/scripts/abstract.tcl \
-	  --output $(RU_ABSTRACT)/$(RU).lef --output $(RU_ABSTRACT)/$(RU)_slow.lib --output $(RU_ABSTRACT)/$(RU)_fast.lib \
-	  -- $(MAKE) --no-print-directory do-abstract-ru
+.PHONY: views-ru do-views-ru
+views-ru: gds-ru
+	@$(STAGE) --name views-ru --stamp $(RU_STAMPS)/views.sha --times $(RU_TIMES) \
+	  --input $(RU_STAMPS)/gds.sha --input flow/scripts/views.tcl --input flow/scripts/corners.tcl --input $(RU_SDC) \
+	  --output $(RU_ABSTRACT)/$(RU).lef $(foreach corner,slow typical fast,--output $(RU_ABSTRACT)/$(RU)_$(corner).lib) \
+	  -- $(MAKE) --no-print-directory do-views-ru
 
-abstract_env = LEVEL=$(RU) ODB=$(RU_RESULTS)/3_place.odb SDC=$(RU_SDC) OUT=$(RU_ABSTRACT) PLATFORM_DIR=$(PLATFORM_DIR)
-do-abstract-ru:
+do-views-ru:
 	mkdir -p $(RU_ABSTRACT)
-	$(abstract_env) CORNER_NAME=slow LIBS="$(SLOW_LIBS) $(MACRO_LIB)" \
-	  $(PNR_CMD) flow/scripts/abstract.tcl > $(RU_ABSTRACT)/slow.log 2>&1
-	$(abstract_env) CORNER_NAME=fast LIBS="$(FAST_LIBS) $(MACRO_LIB)" \
-	  $(PNR_CMD) flow/scripts/abstract.tcl > $(RU_ABSTRACT)/fast.log 2>&1
+	for corner in slow typical fast; do \
+	  $(call RU_ORFS,run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	    CORNERS=$$corner VIEWS_OUT=$(CURDIR)/$(RU_ABSTRACT)) > $(RU_ABSTRACT)/$$corner.log 2>&1 \
+	    || { tail -20 $(RU_ABSTRACT)/$$corner.log; exit 1; }; \
+	done
 
 # views of a stage: DEF and netlist for sign-off, slow-corner timing and a picture
 .PHONY: export-level
@@ -206,6 +268,21 @@ export-level:
 	done
 	DEF=$($(LEVEL)_BUILD)/$(VIEW).def LEFS="$($(LEVEL)_LEFS)" IMAGE=$(CURDIR)/$($(LEVEL)_BUILD)/reports/$(STAGE_ODB).png \
 	  $(PICTURE_CMD) flow/scripts/picture.tcl > $($(LEVEL)_BUILD)/reports/$(STAGE_ODB)_picture.log 2>&1
+
+# views of a routed stage: DEF and netlist, and timing on extracted
+# parasitics at each corner, one session a corner
+.PHONY: export-routed
+export-routed:
+	mkdir -p $($(LEVEL)_BUILD)/reports
+	ODB=$($(LEVEL)_RESULTS)/$(STAGE_ODB).odb DEF=$($(LEVEL)_BUILD)/$(VIEW).def NETLIST=$($(LEVEL)_BUILD)/$(VIEW).v \
+	  $(PNR_CMD) flow/scripts/export.tcl > $($(LEVEL)_BUILD)/reports/$(STAGE_ODB)_export.log 2>&1
+	for corner in slow typical fast; do \
+	  $(call $(LEVEL)_ORFS,run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_routed.tcl RUN_LOG_NAME_STEM=$(STAGE_ODB)_timing_$$corner \
+	    CORNERS=$$corner STAGE_ODB=$(STAGE_ODB)) > $($(LEVEL)_BUILD)/reports/$(STAGE_ODB)_timing_$$corner.txt 2>&1 \
+	    || { tail -20 $($(LEVEL)_BUILD)/reports/$(STAGE_ODB)_timing_$$corner.txt; exit 1; }; \
+	done
+	DEF=$($(LEVEL)_BUILD)/$(VIEW).def LEFS="$($(LEVEL)_LEFS)" IMAGE=$(CURDIR)/$($(LEVEL)_BUILD)/reports/$(VIEW).png \
+	  ROUTED=1 $(PICTURE_CMD) flow/scripts/picture.tcl > $($(LEVEL)_BUILD)/reports/$(STAGE_ODB)_picture.log 2>&1
 
 # checks
 .PHONY: check-withdrawn check-fail versions
@@ -225,4 +302,5 @@ check-fail:
 	@$(call expect_fail,$(PYTHON) scripts/check_floorplan.py --level $(RU) --def $(FAIL_CASES)/floorplan_bad.def \
 	  --config $(FAIL_CASES)/floorplan.mk $(foreach f,$(CELL_LEFS) $(MACRO_LEF),--lef $(f)) --top-layer M5 --top-supply-layer M5,FAIL. 13 checks. 3 failed,check_floorplan)
 	@echo "check-fail: every check failed on its bad input, as expected"
+include scripts.mk
 include ci.mk

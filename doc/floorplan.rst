@@ -45,10 +45,13 @@ Partition macros and pins
 -------------------------
 
 The eight banks stand in two columns of four, flush with the west and the
-east core edge and centred in height (the lowest bank at y = 11.616 um). The
-banks of a slice lie one above the other: slices 0 and 1 in the west column,
-slices 2 and 3 in the east column, in the dictionary order of the bank
-instance names. The banks' pins are all on their left edge on M4, so the west
+east core edge and centred in height (the lowest bank at y = 10.800 um), with
+two rows (0.54 um) between the banks of a column. Banks that abut leave the
+wire into the upper bank's lowest pin (``rd_out[0]``, 48 nm above its edge)
+within the M4 spacing of the lower bank's obstruction, which the router
+cannot mend. The banks of a slice lie one above the other: slices 0 and 1 in
+the west column, slices 2 and 3 in the east column, in the dictionary order
+of the bank instance names. The banks' pins are all on their left edge on M4, so the west
 column is mirrored (MY) and the east column is as drawn (R0), and both face
 the lanes in the middle. Rows keep 2 um from a bank along x and 1 um along y.
 
@@ -78,20 +81,30 @@ term                                              value
 ================================================  ============================
 partition                                         113.886 x 191.160 um
 strips south, west and east (120 sites, 24 rows)  6.480 um
-channels between partitions (222 sites)           11.988 um, under the 12 um limit
-width: 2 x 6.480 + 4 x 113.886 + 3 x 11.988       504.468 um
-height at 2:1                                     252.234 um
-band above the partitions                         54.594 um
+channels between partitions                       11.970 um, under the 12 um limit
+width: 2 x 6.480 + 4 x 113.886 + 3 x 11.970       504.414 um
+height at 2:1                                     252.207 um
+band above the partitions                         54.567 um
 core                                              1.08 um inside the die
 ================================================  ============================
 
-The partitions stand at x = 6.480, 132.354, 258.228 and 384.102 um, all at
-y = 6.480 um. The band keeps the eight band macros flush with the north core
+The partitions stand at x = 6.480, 132.336, 258.192 and 384.048 um, all at
+y = 6.480 um. Each partition's pins lie on its own M5 tracks (pitch 48 nm), so
+the partitions must start on that pitch at the top too, or the router finds
+no way into their pins. The pitch from one partition to the next (125.856 um)
+is therefore a multiple of 48 nm, which sets the channel, and the die follows
+from the strips and the channels.
+The band keeps the eight band macros along the north core
 edge in two groups of four, each built as two mirrored pairs (MY, R0) whose
-pins face an 8 um channel between them. The base-sequence group ends 20 um
+pins face a 20 um channel between them. Their row (y = 207.36 um) is the
+highest that puts their M4 pins on M4 tracks, since the router reaches no
+macro pin off its tracks. An 8 um channel left the macros' nets to leave
+through too narrow a mouth, and global routing overflowed there. The base-sequence group ends 20 um
 west of the centre, where the spine starts, and the egress group begins 20 um
-east of it, under the DU pins. The energy sum and sorter sit between the
-groups.
+east of it. The egress logic lies east of its macros, under the DU pins. Over
+a macro only M6 runs east and west, so DU pins above the egress macros drew
+the port nets across them, and global routing overflowed there. The energy
+sum and sorter sit between the groups.
 
 ==========================================  ======  ===============================
 ports                                       edge    place
@@ -101,7 +114,7 @@ ports                                       edge    place
 ``upb_out_*``                               east    along the partition row
 ``ahb_*``                                   north   40 um to 172 um
 clocks, resets, ``scan_*``                  north   192 um to 272 um
-``du_axis_*``                               north   272 um to 464 um
+``du_axis_*``                               north   377 um to 484 um
 ==========================================  ======  ===============================
 
 Pins of the top are on M7 (north and south) and M6 (west and east).
@@ -111,8 +124,8 @@ Pass-through
 
 The first stage of ``u_passthru`` (its 258 flops whose data come from
 ``upb_in_*``) is fenced into the channel between ``u_ru0`` and ``u_ru1``
-(x = 120.366 to 132.354 um), and the second stage into the channel between
-``u_ru2`` and ``u_ru3`` (x = 372.114 to 384.102 um). The three segments of the
+(x = 120.366 to 132.336 um), and the second stage into the channel between
+``u_ru2`` and ``u_ru3`` (x = 372.078 to 384.048 um). The three segments of the
 bus are then about 126, 252 and 126 um, and each is one cycle. They cross the
 partitions on M6 and M7, with repeaters in the strips and channels only.
 
@@ -133,12 +146,17 @@ Power grid
 
 The partition's grid is M1 and M2 rails on every row and M5 straps 0.12 um
 wide, VDD and VSS 0.192 um apart, at a pitch of 2.16 um across the core. The
-straps run over the banks, which take them on their M4 supply pins. The
-straps are the partition's supply pins.
+straps run on over the banks, which block M1 to M4 only, and the banks take
+them on their M4 supply pins. The straps are the partition's supply pins, over
+its full height. A grid of the banks' own M5 straps would stand apart from the
+core's and leave the banks without supply.
 
 The top's band, channels and strips have the same rails and M5 straps. An M8
-mesh (straps 1.6 um wide, VDD and VSS 5.4 um apart, pitch 10.8 um) and an M9
-mesh (1.6 um, pitch 21.6 um) cover the whole die. Via stacks from M8 land on
+mesh (straps 0.8 um wide, VDD and VSS 5.4 um apart, pitch 10.8 um) and an M9
+mesh (1.6 um, pitch 21.6 um) cover the whole die. The via stacks from M8 down
+to M5 take the M6 and M7 tracks under the whole width of an M8 strap, so the
+M8 straps are kept narrow; their own drop is small beside that of the M5
+straps. Via stacks from M8 land on
 the partitions' M5 straps wherever an M8 strap crosses them, so each
 partition strap is fed every 10.8 um along its length. The partition's own
 IR-drop run is fed only at those points (``power.sources``), so that the drop
@@ -168,14 +186,31 @@ that samples another domain or ``core_rst_n``.
 level       chains  ports                 scan flops   longest chain
 ==========  ======  ====================  ===========  ===============
 partition   8       ``scan_in[7:0]``      5,805        726
-top         12      ``scan_in[43:32]``    14,355       1,297
+top         16      ``scan_in[47:32]``    14,355       951
 ==========  ======  ====================  ===========  ===============
 
 At the top, ``scan_in[8r+7:8r]`` and ``scan_out[8r+7:8r]`` connect straight to
-partition r's scan ports, and chain 43 holds the 90 ``fabric_clk`` flops. A
-chain holds at most 1,200 flops, so the top's 11 ``core_clk`` chains can hold
-13,200 flops, fewer than the top has. This is a known miss of the top (see
-the run records).
+partition r's scan ports. The larger clock domain takes the lower bits, so
+chains 32 to 46 hold the ``core_clk`` flops and chain 47 the 90
+``fabric_clk`` flops. A chain holds at most 1,200 flops.
+
+Clock tree
+----------
+
+Each level builds its own tree from its clock ports with a skew bound of
+25 ps, below the 30 ps within which sign-off holds the registers on port
+paths to the mean arrival. The memories' clock pins are taken off the clock
+net before the tree is built, since the tree builder would otherwise give
+them a macro tree of their own, far from the registers. Afterwards each
+memory gets a buffer of its own at its clock pin, a copy of the nearest
+ungated register leaf's driver, fed from the net that drives that leaf. A
+memory then sees the registers' arrival plus little more than its own
+wire, and the leaves keep their sharp edges. At the top the partitions are
+sinks of the tree with the insertion delay of their timing views.
+
+After the tree the constraints are read again, so that the port budgets
+count from the mean arrival at the registers, and setup and hold are
+repaired at the slow and the fast corner, with 10 ps of hold margin.
 
 Threshold voltages
 ------------------

@@ -13,3 +13,17 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 007-port-slew top after,place,-81.4,-6104.7,25.4,,,
 008-both-levels-placed srsf_ru,place,-35.4,-481.0,18.7,0.099,,7588
 008-both-levels-placed srsf_top,place,-33.8,-1935.3,26.4,0.094,,9148
+009-memory-clocks on-leaf,route,-65.9,-2801.9,-4.1,,0,
+009-memory-clocks buffer-at-leaf,route,-64.7,-9592.9,-5.1,,0,
+009-memory-clocks buffer-at-pin,route,-68.3,-5098.5,-4.4,,0,
+010-partition-routed abutting-banks,route,,,,,6,
+010-partition-routed every-end,route,-73.3,-99.7,0.9,,0,
+010-partition-routed final,final,-67.5,-67.5,-3.3,2,0,
+011-top-routed macro-pins-off-track,grt,,,,,,
+011-top-routed channel-8,grt,,,,44439,,
+011-top-routed m8-narrow,grt,,,,50086,,
+011-top-routed channel-20,grt,,,,26669,,
+011-top-routed adjustment-0.1,grt,,,,55332,,
+011-top-routed noise-cures-off,grt,-118.3,,-0.3,152,,
+011-top-routed partition-pins-off-track,route,,,,,,
+011-top-routed macro-backs,route,-79.8,-9470.4,-4.0,,2,

@@ -1,4 +1,7 @@
 # setup repair at placement, with ideal clocks
+if { [info exists ::env(PNR_SETTINGS_TCL)] } {
+  source $::env(PNR_SETTINGS_TCL)
+}
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 

@@ -1,6 +1,10 @@
+source $::env(PROJECT_DIR)/flow/scripts/memory_clocks.tcl
+attach_memory_clocks
+
 # port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
 
@@ -12,3 +16,4 @@ detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+report_clock_skew

@@ -11,7 +11,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offs
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# slice banks take the straps on their M4 supply pins
+# The core's straps run on over the slice banks, which block M1 to M4 only,
+# and the banks take them on their M4 supply pins. Straps of the banks' own
+# grid would stand apart from the core's, and leave the banks unsupplied.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x64 -halo {2 1 2 1}
-add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid banks -layers {M4 M5}

@@ -104,7 +104,8 @@ proc first_stage { inst root async_ports } {
 set total [llength $flops]
 set shares {}
 set left $chain_count
-set roots [lsort [dict keys $domains]]
+# larger domains take the lower bits, so the top's fabric_clk chain is the last
+set roots [dict keys [lsort -integer -decreasing -stride 2 -index 1 [lsort -stride 2 -index 0 $domains]]]
 foreach root $roots {
   set share [expr {max(1, round(double($chain_count) * [dict get $domains $root] / $total))}]
   dict set shares $root $share

@@ -30,9 +30,14 @@ if { [llength $partitions] != 4 } {
 set partition_master [$db findMaster srsf_ru]
 set partition_width [expr {[$partition_master getWidth] / double($dbu)}]
 set partition_height [expr {[$partition_master getHeight] / double($dbu)}]
+# The partition's pins lie on its own M5 tracks, so each partition starts on
+# a multiple of the M5 pitch, or the router finds no way into its pins.
+set m5 [[ord::get_db_tech] findLayer M5]
+lassign [[$block findTrackGrid $m5] getGridPatternX 0] m5_origin m5_count m5_step
 set x $strip
 foreach name $partitions {
-  place_macro -macro_name $name -location [list $x $strip] -orientation R0 -exact
+  set x_dbu [expr {round(round($x * $dbu) / double($m5_step)) * $m5_step}]
+  place_macro -macro_name $name -location [list [expr {$x_dbu / double($dbu)}] $strip] -orientation R0 -exact
   [$block findInst $name] setPlacementStatus FIRM
   set x [expr {$x + $partition_width + $channel}]
 }
@@ -46,12 +51,33 @@ set pin_channel $::env(TOP_MACRO_CHANNEL)
 set group_width [expr {4 * $bank_width + 2 * $pin_channel}]
 set bank_y [expr {$core_ly + floor(($core_uy - $bank_height - $core_ly) / $row_height) * $row_height}]
 
+# The band macros' pins lie along one edge on M4, every sixth track, and the
+# router reaches none of them off the tracks, so the band's row moves down
+# until the clock pin is on a track.
+set m4 [[ord::get_db_tech] findLayer M4]
+lassign [[$block findTrackGrid $m4] getGridPatternY 0] track_origin track_count track_step
+set pin_box [[$bank_master findMTerm clk] getBBox]
+set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set row_step [expr {round($row_height * $dbu)}]
+set bank_y_dbu [expr {round($bank_y * $dbu)}]
+for { set tries 0 } { ($bank_y_dbu + $pin_centre - $track_origin) % $track_step != 0 } { incr tries } {
+  if { $tries > 16 } {
+    utl::error FLW 934 "no row of the band puts the macros' pins on M4 tracks"
+  }
+  incr bank_y_dbu -$row_step
+}
+set bank_y [expr {$bank_y_dbu / double($dbu)}]
+
+# Pairs back to back abut exactly: snapped to the site grid, their
+# obstructions stood 20 nm apart, under the M4 spacing.
 proc place_group { block names x y bank_width pin_channel site_width } {
+  set abut 0
   foreach name $names orientation {MY R0 MY R0} gap [list $pin_channel 0 $pin_channel 0] {
-    set left [expr {ceil($x / $site_width - 1e-6) * $site_width}]
+    set left [expr {$abut ? $x : ceil($x / $site_width - 1e-6) * $site_width}]
     place_macro -macro_name $name -location [list $left $y] -orientation $orientation -exact
     [$block findInst $name] setPlacementStatus FIRM
     set x [expr {$left + $bank_width + $gap}]
+    set abut [expr {$gap == 0}]
   }
 }
 

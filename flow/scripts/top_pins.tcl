@@ -24,7 +24,10 @@ set_io_pin_constraint -region left:$low-$high -pin_names [get_ports upb_in_*] -g
 set_io_pin_constraint -region right:$low-$high -pin_names [get_ports upb_out_*] -group -order
 
 # north edge: AHB west, clocks, resets and scan at the centre, DU egress east
+# The DU pins stand over the egress logic, east of the egress buffer's
+# macros. Over the macros only M6 runs east and west, and pins above them
+# overflowed the global route there.
 set_io_pin_constraint -region top:40-[expr {$centre - 80}] -pin_names [get_ports ahb_*]
 set_io_pin_constraint -region top:[expr {$centre - 60}]-[expr {$centre + 20}] \
   -pin_names [get_ports {core_clk fabric_clk core_rst_n fabric_rst_n scan_*}]
-set_io_pin_constraint -region top:[expr {$centre + 20}]-[expr {$die_ux - 40}] -pin_names [get_ports du_axis_*]
+set_io_pin_constraint -region top:[expr {$centre + 125}]-[expr {$die_ux - 20}] -pin_names [get_ports du_axis_*]

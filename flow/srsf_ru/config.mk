@@ -15,6 +15,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/wire_rc.tcl
 
 # floorplan
@@ -24,6 +25,7 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 1
 export MACRO_PLACE_HALO = 2 1
 export PRE_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/ru_macros.tcl
+export BANK_GAP = 0.54
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/scripts/ru_pins.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/ru_pdn.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
@@ -49,9 +51,21 @@ export SLVT_SWAP_MARGIN = 15
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/pre_cts.tcl
+export MEMORY_CLOCK_PINS = fakeram_256x64/clk
+# The tree builder spends skew on setup unless bounded, and port registers
+# must stay within 30 ps of the mean arrival.
+export CTS_ARGS = -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/post_grt.tcl
+
+# timing left after routing is repaired by the ECO stage
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 5
 
 # scan chains on scan_in[7:0] and scan_out[7:0]
 export SCAN_CHAINS = 8

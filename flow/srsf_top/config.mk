@@ -7,7 +7,7 @@ export SDC_FILE = $(PROJECT_DIR)/$(TOP_SDC)
 export FLOW_SDC = $(SDC_FILE)
 export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
 
-# libraries, with the placed partition's abstract
+# libraries, with the finished partition's views
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -15,14 +15,15 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PROJECT_DIR)/$
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PROJECT_DIR)/$(RU_ABSTRACT)/srsf_ru_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PROJECT_DIR)/$(RU_ABSTRACT)/srsf_ru_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PROJECT_DIR)/$(RU_ABSTRACT)/srsf_ru_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PROJECT_DIR)/$(RU_ABSTRACT)/srsf_ru_typical.lib
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/wire_rc.tcl
 
 # floorplan: 2:1 die, partitions in a row on the south edge
-export DIE_AREA = 0 0 504.468 252.234
-export CORE_AREA = 1.08 1.08 503.388 251.1
+export DIE_AREA = 0 0 504.414 252.207
+export CORE_AREA = 1.08 1.08 503.334 251.127
 export TOP_STRIP = 6.48
-export TOP_CHANNEL = 11.988
-export TOP_MACRO_CHANNEL = 8
+export TOP_CHANNEL = 11.970
+export TOP_MACRO_CHANNEL = 20
 export TOP_CENTRE_GAP = 40
 export TOP_WEST_MACROS = *bseq*
 export TOP_EAST_MACROS = *egress*
@@ -57,9 +58,29 @@ export SLVT_SWAP_MARGIN = 15
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/pre_cts.tcl
+export MEMORY_CLOCK_PINS = fakeram_256x64/clk
+# The tree builder spends skew on setup unless bounded, and port registers
+# must stay within 30 ps of the mean arrival.
+export CTS_ARGS = -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/pre_grt.tcl
+export ROUTING_LAYER_ADJUSTMENT = 0.1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/post_grt.tcl
+
+# timing left after routing is repaired by the ECO stage
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 5
+
+# layout of the partitions in the GDS; the final report needs a resistance on
+# the mesh layers, which the platform leaves at zero
+export ADDITIONAL_GDS = $(PROJECT_DIR)/$(RU_BUILD)/final.gds
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/mesh_rc.tcl
 
 # scan chains on scan_in[47:32] and scan_out[47:32]; the rest are the partitions'
 export SCAN_CHAINS = 16
@@ -68,3 +89,4 @@ export SCAN_ASYNC_PORTS = core_rst_n
 
 # power mesh
 export TOP_M8_PITCH = 10.8
+export TOP_M8_WIDTH = 0.8
