@@ -10,7 +10,7 @@ set core [at_mean_arrival core_clk]
 set ingress [get_ports {ru_axis_tdata* ru_axis_tvalid ru_axis_tlast}]
 set_input_delay {*}$core -max 315 $ingress
 set_input_delay {*}$core -min 0 $ingress
-set_output_delay {*}$core -max 340 [get_ports ru_axis_tready]
+set_output_delay {*}$core -max 315 [get_ports ru_axis_tready]
 set_output_delay {*}$core -min 0 [get_ports ru_axis_tready]
 
 # reset, configuration, spine, hold and symbol inputs, registered on the top's side

@@ -108,8 +108,8 @@ Partition budgets
 -----------------
 
 The partition's budgets follow from the top's, because every partition port
-is either fed straight from a top port or registered on the top's side of the
-partition's edge (the configuration, spine and symbol signals for each
+is registered on the top's side of the partition's edge (the RU ingress in
+its register slice, the configuration, spine and symbol signals for each
 partition, its reset at the last stage of the reset tree, and its energy,
 hold and symbol outputs where they arrive). The outside part of a budget is
 the time that the top spends between its own register or port and the
@@ -122,8 +122,6 @@ term                                                       value
 scan flop clock to QN, light load (``SDFHx1``)             53 ps
 scan flop setup                                            28 ps
 repeater and up to 30 um of wire (``BUFx4``)               40 ps
-port buffer in the 6 um strip, into a partition pin        30 ps
-port buffer in the strip, into the 10 fF port load         55 ps
 skew between a top register and the partition's mean       36 ps
 repeated wire in the band, about 1 ps/um, 300 um at most   300 ps
 =========================================================  ==========
@@ -132,12 +130,15 @@ The skew term is the port-register window of 5% of the period, by which the
 registers on port paths of both levels may lie from their mean arrival.
 
 RU ingress
-  The top's port buffer in the strip feeds the partition's pin directly. An
-  input then arrives at 285 + 30 = 315 ps, and ``ru_axis_tready`` must leave
-  the partition 55 ps before the top's 285 ps output budget, at 340 ps. A
-  path from an ingress input to ``ru_axis_tready`` inside the partition has
-  only 714 - 315 - 340 - 21 = 38 ps, so ``ru_axis_tready`` must not depend
-  on the beat that it accepts.
+  Each RU port passes a register slice at the top (``srsf_axis_slice``), so
+  the partition's ingress pins are driven from the slice's registers and its
+  ``ru_axis_tready`` ends at the slice's load enables. An input spends
+  53 + 40 + 36 = 129 ps outside the partition and is budgeted at 150 ps.
+  ``ru_axis_tready`` passes two gates to the enables of the slice's two clock
+  gates, whose setup is about 30 ps, so it spends 40 + 2 x 20 + 30 + 36 =
+  146 ps outside and is budgeted at 200 ps. The path from ``ru_axis_tlast``
+  to ``ru_axis_tready`` through the ingress then has 714 - 150 - 200 - 21 =
+  343 ps before the derate on the clock at both ends.
 
 Registered north-edge ports
   An input spends 53 + 40 + 36 = 129 ps outside the partition, and an output
@@ -154,7 +155,7 @@ Scan
 ===============================================  ==========  ==========
 partition ports                                  input       output
 ===============================================  ==========  ==========
-``ru_axis_*``                                    315 ps      340 ps
+``ru_axis_*``                                    150 ps      200 ps
 ``rst_n``, ``cfg_*``, ``seq_*``, ``hold_*``,     150 ps      150 ps
 ``energy_*``, ``sym_*``
 ``scan_in``, ``scan_out`` in ``func``, flow      400 ps      400 ps
