@@ -304,3 +304,18 @@ check-fail:
 	@echo "check-fail: every check failed on its bad input, as expected"
 include scripts.mk
 include ci.mk
+
+# every level from a clean checkout to GDS, then sign-off and the own checks
+SIGNOFF_CMD ?= signoff
+SIGNOFF_JOBS ?= 4
+FINAL_CHECKS := OWN_STAGE=final XCHECK_VIEW=final FLAT_STAGE=final SKEW_STAGE=6_final \
+  SKEW_SPEF_$(RU)_SS=$(RU_RESULTS)/extracted_slow.spef SKEW_SPEF_$(RU)_FF=$(RU_RESULTS)/extracted_fast.spef \
+  SKEW_SPEF_$(TOP)_SS=$(TOP_RESULTS)/extracted_slow.spef SKEW_SPEF_$(TOP)_FF=$(TOP_RESULTS)/extracted_fast.spef
+.PHONY: signoff
+signoff: gds-top
+	@failed=""; \
+	$(SIGNOFF_CMD) run signoff/$(RU).toml -j $(SIGNOFF_JOBS) || failed="$$failed $(RU)"; \
+	$(SIGNOFF_CMD) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || failed="$$failed $(TOP)"; \
+	$(MAKE) --no-print-directory -k own-checks $(FINAL_CHECKS) || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
+	echo "signoff: every level signed off and every own check passed"

@@ -1,15 +1,15 @@
 CI_OUT ?= build/ci
 CI_JOBS ?= 8
 SIGNOFF ?= signoff
-STA_EXE ?= openroad
+
 comma := ,
 
 CI_LEVELS := srsf_ru srsf_top
 
 # how far each level's flow goes, and the database that it leaves
-CI_FLOW_srsf_ru ?= place-ru
+CI_FLOW_srsf_ru ?= views-ru
 CI_FLOW_srsf_top ?= place-top
-CI_STAGE_srsf_ru ?= placed
+CI_STAGE_srsf_ru ?= final
 CI_STAGE_srsf_top ?= placed
 CI_FLOORPLAN_srsf_ru ?= check-floorplan-ru
 CI_FLOORPLAN_srsf_top ?= check-floorplan-top
@@ -24,6 +24,14 @@ CI_TIMING_placed := func/SS shift/SS
 CI_TIMING_routed := func/SS shift/SS func/FF shift/FF
 CI_TIMING_final := func/SS shift/SS func/FF shift/FF
 
+# extracted parasitics of a routed stage; a placed one takes the placement estimate
+CI_SPEF_final_srsf_ru_SS = build/srsf_ru/results/asap7/srsf_ru/base/extracted_slow.spef
+CI_SPEF_final_srsf_ru_FF = build/srsf_ru/results/asap7/srsf_ru/base/extracted_fast.spef
+CI_SPEF_final_srsf_top_SS = build/srsf_top/results/asap7/srsf_top/base/extracted_slow.spef
+CI_SPEF_final_srsf_top_FF = build/srsf_top/results/asap7/srsf_top/base/extracted_fast.spef
+CI_CLOCK_TREE_placed := 0
+CI_CLOCK_TREE_final := 1
+
 # the partition's views at the top
 CI_VIEWS_LEF_srsf_top = build/srsf_ru/abstract/srsf_ru.lef
 CI_VIEWS_SS_srsf_top = build/srsf_ru/abstract/srsf_ru_slow.lib
@@ -31,9 +39,10 @@ CI_VIEWS_FF_srsf_top = build/srsf_ru/abstract/srsf_ru_fast.lib
 
 # mutants run once the bench passes, that is once no row lists the bench as open
 bench_open = $(shell grep -qs '^$(1):bench\b' signoff/pending && echo yes)
-function_checks = lock,design,bench$(if $(call bench_open,$(1)),,$(comma)mutants)
+function_checks = lock,design,bench$(if $(call bench_open,$(1)),,$(comma)coverage$(comma)mutants)
 
-CI_STEPS := $(foreach level,$(CI_LEVELS),function-$(level) flow-$(level) early-$(level) layout-$(level) timing-$(level) floorplan-$(level))
+CI_STEPS := $(foreach level,$(CI_LEVELS),function-$(level) flow-$(level) early-$(level) layout-$(level) timing-$(level) floorplan-$(level)) \
+  own-srsf_ru own-fail
 MARKS = $(CI_OUT)/marks
 
 # Every step runs even when an earlier one failed, and leaves a mark only when
@@ -81,12 +90,12 @@ ci-timing-%: ci-flow-%
 	@mkdir -p $(CI_OUT)/$*/timing
 	@for run in $(CI_TIMING_$(CI_STAGE_$*)); do \
 	  mode=$${run%/*}; corner=$${run#*/}; log=$(CI_OUT)/$*/timing/$${mode}_$${corner}.log; \
-	  if [ $$corner = FF ]; then side=hold; libs="$(FAST_LIBS) $(MACRO_LIB) $(CI_VIEWS_FF_$*)"; \
-	  else side=setup; libs="$(SLOW_LIBS) $(MACRO_LIB) $(CI_VIEWS_SS_$*)"; fi; \
+	  if [ $$corner = FF ]; then side=hold; libs="$(FAST_LIBS) $(MACRO_LIB) $(CI_VIEWS_FF_$*)"; spef=$(CI_SPEF_$(CI_STAGE_$*)_$*_FF); \
+	  else side=setup; libs="$(SLOW_LIBS) $(MACRO_LIB) $(CI_VIEWS_SS_$*)"; spef=$(CI_SPEF_$(CI_STAGE_$*)_$*_SS); fi; \
 	  LEFS="$(TECH_LEFS) $(MACRO_LEF) $(CI_VIEWS_LEF_$*)" LIBS="$$libs" DEF=build/$*/$(CI_STAGE_$*).def \
 	  SDC=constraints/$*_$$mode.sdc WIRE_RC=flow/scripts/wire_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
-	  MODE=$$mode CORNER=$$corner SIDE=$$side \
-	  $(STA_EXE) -no_init -threads $(CI_JOBS) -exit scripts/stage_timing.tcl > $$log 2>&1 \
+	  MODE=$$mode CORNER=$$corner SIDE=$$side SPEF=$$spef CLOCK_TREE=$(CI_CLOCK_TREE_$(CI_STAGE_$*)) \
+	  $(PNR_CMD) scripts/stage_timing.tcl > $$log 2>&1 \
 	  || { tail -20 $$log; echo "ci: timing of $* in $$mode at $$corner did not run"; exit 1; }; \
 	done
 	$(PYTHON) scripts/ci_summary.py slack $*-$(CI_STAGE_$*) $(CI_OUT)/$*/timing/*.log
@@ -97,3 +106,15 @@ ci-floorplan-%: ci-flow-%
 	@echo "ci: floorplan of $*"
 	$(MAKE) --no-print-directory $(CI_FLOORPLAN_$*)
 	@touch $(MARKS)/floorplan-$*.pass
+
+# equivalence and scan shift of the partition's final netlist
+ci-own-srsf_ru: ci-flow-srsf_ru
+	@echo "ci: own checks of srsf_ru's final netlist"
+	$(MAKE) --no-print-directory own-equiv-ru own-scan-ru OWN_STAGE=final OWN=$(CI_OUT)/own
+	@touch $(MARKS)/own-srsf_ru.pass
+
+# every own check fails on its bad input
+ci-own-fail:
+	@echo "ci: own checks on their bad inputs"
+	$(MAKE) --no-print-directory own-fail OWN=$(CI_OUT)/own
+	@touch $(MARKS)/own-fail.pass

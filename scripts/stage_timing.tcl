@@ -5,9 +5,28 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_def $::env(DEF)
+
+# a routed stage is timed on its extracted parasitics and its built tree
+set clock_tree [expr {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) eq "1"}]
+if { $clock_tree } {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
-source $::env(WIRE_RC)
-estimate_parasitics -placement
+if { [info exists ::env(SPEF)] && $::env(SPEF) ne "" } {
+  if { ![file exists $::env(SPEF)] } {
+    error "parasitics $::env(SPEF) are missing"
+  }
+  read_spef $::env(SPEF)
+} else {
+  source $::env(WIRE_RC)
+  estimate_parasitics -placement
+}
+if { $clock_tree } {
+  set_propagated_clock [all_clocks]
+  # the budgets count from the built tree's mean arrival
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
 
 # worst and total slack in ps
 set side $::env(SIDE)

@@ -15,33 +15,37 @@ The picture is the placed top (four partitions in a row on the south edge,
 the band with the base-sequence and egress-buffer macros on the north), drawn
 by `flow/scripts/picture.tcl` from the placed DEF.
 
-**Not signed off.** Both levels are synthesized at full size and placed on
-their designed floorplans, and both benches pass with their mutant and
-coverage bars. Open: the top's placed slack (-51.4 ps against the -36 ps
-target), the partition macros' supply pins, which the placed grid does not
-reach yet, the top's early constraint checks, which need the partition's
-typical timing view, and everything from the clock tree on (clock trees,
-routing, GDS, views and the sign-off runs of the layout). signoff/pending
-lists each item with its figure.
+**Not signed off.** The partition is routed to GDS with its LEF and three
+timing views, and its whole sign-off run fails only on the items that
+signoff/pending lists: setup at `func` SS (-15.4 ps on paths from
+`ru_axis_tlast`, a tool item: both port budgets count from one reference
+register whose clock arrival is derated against itself), a missing port
+buffer on `ru_axis_tlast`, and the run record. The top is placed with the
+finished partition's views and meets setup there (+21.9 ps in the flow's
+report); its detailed route and sign-off are open. The RTL is not frozen.
 
 ## Targets and results
 
-Figures come from commit 9314f4b unless a row says otherwise.
+Figures come from commit 2a1c0de unless a row says otherwise; runs are in runs/.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5% | 714 ps, setup uncertainty 21 ps | placed WNS -35.4 ps (partition, met), -51.4 ps (top, open: crossing read path), ideal clocks | CI slack step, `make ci` |
-| fabric clock | 1,428.57 ps, asynchronous | constrained; not yet timed on a layout | |
+| core clock, SS 0.63 V 100 C, OCV 5% | 714 ps, setup uncertainty 21 ps | partition routed: +8.7 ps in the flow's constraints, -15.4 ps in sign-off (tool item); top placed: +21.9 ps | runs/012, `signoff run signoff/srsf_ru.toml` |
+| hold, FF | uncertainty 8 ps | partition routed: +9.9 ps in sign-off | `signoff run signoff/srsf_ru.toml` |
+| fabric clock | 1,428.57 ps, asynchronous | constrained; the top's crossings pass the early run | CI early step |
 | symbol cycles, full capacity | equal to the model (6,528) | 6,528 | top bench `+test=workload` |
-| decision window | at most 7,000 cycles | 6,632 | top bench `+test=workload` |
+| decision window | at most 7,000 cycles | 6,633 | top bench `+test=workload` |
 | slice read path | at most 4 cycles | 4 (assertion in `srsf_read_path`) | both benches |
-| withdrawn macro | in no netlist, DEF or GDS | none in the netlists and DEFs | `make check-withdrawn` |
-| cells | about 295,000 (plan) | 250,156 (4 x 51,432 + 44,428); LANES 8 is the largest allowed | runs/008 |
-| partition utilization | 62% at start | 62.0% of the core from the first synthesis | doc/floorplan.rst |
-| SLVT share | at most 25% of cells | 21.6% (partition), 10.4% (top), placed | `make check-vt-ru`, `check-vt-top` |
-| scan chains | at most 1,200 flops, balanced within 5% | partition 8 chains of 726; top 15 core chains of 951 and one fabric chain of 90 | `make check-floorplan-*` |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | not measured | |
-| DRC, LVS, antennas | clean | not run | |
+| withdrawn macro | in no netlist, DEF or GDS | none | `make check-withdrawn` |
+| cells | about 295,000 (plan) | 250,799 (4 x 51,303 + 45,587) at synthesis; LANES 8 is the largest allowed | build counts of this commit |
+| SLVT share | at most 25% of cells | 24.0% (partition, routed), 13.1% (top, placed) | `scripts/check_vt.py` |
+| scan chains | at most 1,200 flops, balanced within 5% | partition 8 chains of 763 to 764, shifted through on the routed netlist | `make own-scan-ru OWN_STAGE=final` |
+| equivalence | routed netlist equal to the RTL | partition: proved (91 s) | `make own-equiv-ru OWN_STAGE=final` |
+| four-state reset | no control output unknown | partition 13 outputs, top 11 outputs known (RTL) | `make own-xcheck-ru`, `own-xcheck-top` |
+| static IR drop | 1.0% partition, 2.0% top | partition: passes, fed at the top's via stacks | sign-off `ir` |
+| DRC, LVS | clean | partition: pass | sign-off `drc`, `lvs` |
+| coverage | 90% of lines and branches | partition 99.1% / 98.6%, top 99.4% / 98.0% | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | partition 29/30, 19/20; top 28/30, 18/20 | sign-off `mutants` |
 
 ## Layout of the repository
 
@@ -72,6 +76,10 @@ The test command, which CI runs:
 
     make ci
 
-It runs sign-off's lock, design, bench and mutant checks at both levels, the
-flow at full size as far as it goes, the early sign-off run on each placed
-DEF and the floorplan checks.
+It runs sign-off's lock, design, bench, coverage and mutant checks at both
+levels, the partition's flow through detailed routing to its views and the
+top's to placement, the early sign-off run and the layout and slack checks on
+each level's last database, the floorplan checks, equivalence and scan shift
+on the partition's routed netlist, and every own check on its bad input.
+`make signoff` rebuilds both levels to GDS and runs the sign-off command and
+the own checks on them.
