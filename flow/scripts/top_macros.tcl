@@ -92,6 +92,16 @@ set gap $::env(TOP_CENTRE_GAP)
 place_group $block $west [expr {$centre - $gap / 2.0 - $group_width}] $bank_y $bank_width $pin_channel $site_width
 place_group $block $east [expr {$centre + $gap / 2.0}] $bank_y $bank_width $pin_channel $site_width
 
+# The channel under each group carries the partitions' north pins, the
+# macros' nets and the traffic around the group. Placed cells there left the
+# detailed route 2,906 violations that it could not close, so the placer
+# keeps out of it.
+foreach left [list [expr {$centre - $gap / 2.0 - $group_width}] [expr {$centre + $gap / 2.0}]] {
+  set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($band_bottom * $dbu)}] \
+    [expr {round(($left + $group_width) * $dbu)}] [expr {round($bank_y * $dbu)}]]
+  $blockage setSoft
+}
+
 # pass-through stages fenced into the first and the third channel
 proc stage_of { inst ports } {
   set net [[$inst findITerm D] getNet]
