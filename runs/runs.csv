@@ -27,3 +27,8 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 011-top-routed noise-cures-off,grt,-118.3,,-0.3,152,,
 011-top-routed partition-pins-off-track,route,,,,,,
 011-top-routed macro-backs,route,-79.8,-9470.4,-4.0,,2,
+012-ingress-port-path srsf_ru before,final,-42.7,-42.7,9.9,,0,
+012-ingress-port-path srsf_ru after,final,8.7,0.0,10.1,,0,8181
+012-ingress-port-path srsf_ru signoff,final,-15.4,-40.0,9.9,,0,8181
+013-top-channels du-pins-moved,route,,,,2174,2906,
+013-top-channels channel-blocked,final,-170.4,,6.4,161,0,

@@ -11,26 +11,30 @@ sections of the RUs that serve detected UEs. The design uses 40
 
 ![srsf_top](doc/images/srsf_top.png)
 
-The picture is the placed top (four partitions in a row on the south edge,
-the band with the base-sequence and egress-buffer macros on the north), drawn
-by `flow/scripts/picture.tcl` from the placed DEF.
+The picture is the routed top (four partitions in a row on the south edge,
+the band with the base-sequence and egress-buffer macros on the north, the
+pass-through stages in the first and third channels), drawn by
+`flow/scripts/picture.tcl` from the final DEF of the build of 632ae52.
 
 **Not signed off.** The partition is routed to GDS with its LEF and three
 timing views, and its whole sign-off run fails only on the items that
 signoff/pending lists: setup at `func` SS (-15.4 ps on paths from
 `ru_axis_tlast`, a tool item: both port budgets count from one reference
 register whose clock arrival is derated against itself), a missing port
-buffer on `ru_axis_tlast`, and the run record. The top is placed with the
-finished partition's views and meets setup there (+21.9 ps in the flow's
-report); its detailed route and sign-off are open. The RTL is not frozen.
+buffer on `ru_axis_tlast`, and the run record. The top is routed to GDS with
+no router violation, but its timing is open: -170.4 ps of setup at SS and
++6.4 ps of hold at FF in the flow's final report, because its tree does not
+yet balance its registers against the partitions' 334 to 418 ps of internal
+insertion (runs/013). The top's whole sign-off run is open, and the RTL is
+not frozen.
 
 ## Targets and results
 
-Figures come from commit 2a1c0de unless a row says otherwise; runs are in runs/.
+Figures come from the build of commit 632ae52 unless a row says otherwise; runs are in runs/.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5% | 714 ps, setup uncertainty 21 ps | partition routed: +8.7 ps in the flow's constraints, -15.4 ps in sign-off (tool item); top placed: +21.9 ps | runs/012, `signoff run signoff/srsf_ru.toml` |
+| core clock, SS 0.63 V 100 C, OCV 5% | 714 ps, setup uncertainty 21 ps | partition routed: +8.7 ps in the flow's constraints, -15.4 ps in sign-off (tool item); top placed: +21.9 ps; top routed: -170.4 ps (open) | runs/012, runs/013, `signoff run signoff/srsf_ru.toml` |
 | hold, FF | uncertainty 8 ps | partition routed: +9.9 ps in sign-off | `signoff run signoff/srsf_ru.toml` |
 | fabric clock | 1,428.57 ps, asynchronous | constrained; the top's crossings pass the early run | CI early step |
 | symbol cycles, full capacity | equal to the model (6,528) | 6,528 | top bench `+test=workload` |
@@ -39,11 +43,11 @@ Figures come from commit 2a1c0de unless a row says otherwise; runs are in runs/.
 | withdrawn macro | in no netlist, DEF or GDS | none | `make check-withdrawn` |
 | cells | about 295,000 (plan) | 250,799 (4 x 51,303 + 45,587) at synthesis; LANES 8 is the largest allowed | build counts of this commit |
 | SLVT share | at most 25% of cells | 24.0% (partition, routed), 13.1% (top, placed) | `scripts/check_vt.py` |
-| scan chains | at most 1,200 flops, balanced within 5% | partition 8 chains of 763 to 764, shifted through on the routed netlist | `make own-scan-ru OWN_STAGE=final` |
-| equivalence | routed netlist equal to the RTL | partition: proved (91 s) | `make own-equiv-ru OWN_STAGE=final` |
+| scan chains | at most 1,200 flops, balanced within 5% | partition 8 chains of 763 to 764; top 15 core chains of up to 994 and the fabric chain of 90; every chain shifted through on both routed netlists | `make own-scan-ru`, `own-scan-top` with `OWN_STAGE=final` |
+| equivalence | routed netlist equal to the RTL | partition and top: proved (91 s each) | `make own-equiv-ru`, `own-equiv-top` with `OWN_STAGE=final` |
 | four-state reset | no control output unknown | partition 13 outputs, top 11 outputs known (RTL) | `make own-xcheck-ru`, `own-xcheck-top` |
 | static IR drop | 1.0% partition, 2.0% top | partition: passes, fed at the top's via stacks | sign-off `ir` |
-| DRC, LVS | clean | partition: pass | sign-off `drc`, `lvs` |
+| DRC, LVS | clean | partition: pass; top: router clean, sign-off run open | sign-off `drc`, `lvs`; runs/013 |
 | coverage | 90% of lines and branches | partition 99.1% / 98.6%, top 99.4% / 98.0% | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | partition 29/30, 19/20; top 28/30, 18/20 | sign-off `mutants` |
 
