@@ -114,3 +114,8 @@ reason = "held from before the acknowledge toggles, and taken by the fabric only
 [power]
 mode = "func"
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave treats NONSEQ and SEQ transfers alike, so only ahb_htrans[1] tells a transfer from IDLE or BUSY"
