@@ -7,3 +7,7 @@ set_opt_config -close_reachable 1 -area_per_period 10
 # the partitions against crosstalk, which no limit asks for (27,776 buffers),
 # and the routes overflowed after it. Those cures are off.
 set_signoff_parts -noise_cures 0
+
+# The placement repair took the port buffer off ru_axis_tlast, and sign-off
+# wants a buffer at each port that switches.
+set_opt_config -keep_port_buffers 1
