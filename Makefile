@@ -54,14 +54,16 @@ FLOORPLAN_SCRIPTS := flow/scripts/wire_rc.tcl flow/scripts/scan_swap.tcl
 PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/vt_cap.tcl tools/repair_settings.tcl \
   flow/scripts/partition_feeds.py \
   flow/scripts/export.tcl flow/scripts/report_timing.tcl flow/scripts/picture.tcl
-CTS_SCRIPTS := flow/scripts/pre_cts.tcl flow/scripts/memory_clocks.tcl flow/scripts/post_cts.tcl flow/scripts/vt_cap.tcl
+CTS_SCRIPTS := flow/scripts/pre_cts.tcl flow/scripts/memory_clocks.tcl flow/scripts/post_cts.tcl flow/scripts/vt_cap.tcl \
+  flow/scripts/corners.tcl flow/scripts/partition_clocks.tcl
 GRT_SCRIPTS := flow/scripts/pre_grt.tcl flow/scripts/post_grt.tcl flow/scripts/vt_cap.tcl
 ROUTE_SCRIPTS := flow/scripts/check_route.py flow/scripts/export.tcl flow/scripts/report_routed.tcl
 ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/vt_cap.tcl flow/scripts/corners.tcl
 GDS_SCRIPTS := flow/scripts/export.tcl flow/scripts/report_routed.tcl flow/scripts/corners.tcl flow/scripts/picture.tcl
 
 # settings that each stage reads; floorplan and placement take the rest
-CTS_VARS := PRE_CTS_TCL MEMORY_CLOCK_PINS CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL HOLD_SLACK_MARGIN
+CTS_VARS := PRE_CTS_TCL MEMORY_CLOCK_PINS CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL HOLD_SLACK_MARGIN \
+  PARTITION_CELL PARTITION_CLOCK_PIN PARTITION_INSERTION PARTITION_CLOCK_BUFFER
 GRT_VARS := GLOBAL_ROUTE_ARGS PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR ROUTING_LAYER_ADJUSTMENT
 ROUTE_VARS := DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION FILL_CELLS
 ECO_VARS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN
@@ -105,7 +107,7 @@ TOP_SYNTH_LIBS = $(SLOW_LIBS) $(MACRO_LIB) $(RU_ABSTRACT)/$(RU)_slow.lib
 TOP_LEFS = $(TECH_LEFS) $(MACRO_LEF) $(RU_ABSTRACT)/$(RU).lef
 TOP_ORFS_ARGS = TOP_SDC=$(TOP_SDC) RU_ABSTRACT=$(RU_ABSTRACT) RU_BUILD=$(RU_BUILD)
 TOP_FLOORPLAN_SCRIPTS := flow/scripts/top_macros.tcl flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl
-TOP_PLACE_SCRIPTS := tools/passthru_routing.tcl
+TOP_PLACE_SCRIPTS := tools/passthru_routing.tcl flow/scripts/bump_feeds.py
 TOP_INPUTS = $(RU_BUILD)/stamps/views.sha
 TOP_DEPENDS := views-ru
 TOP_GDS_INPUTS = $(RU_STAMPS)/gds.sha
@@ -115,7 +117,8 @@ TOP_OLD_MACRO_AREA := 0
 TOP_CHECK_ARGS :=
 # feed points of the partition's own IR-drop run, where the mesh lands on it
 TOP_AFTER_PLACE = $(PYTHON) flow/scripts/partition_feeds.py --top-def $(TOP_BUILD)/placed.def \
-  --partition-def $(RU_BUILD)/final.def --instance u_ru0 > $(TOP_BUILD)/reports/partition_feeds.toml
+  --partition-def $(RU_BUILD)/final.def --instance u_ru0 > $(TOP_BUILD)/reports/partition_feeds.toml && \
+  $(PYTHON) flow/scripts/bump_feeds.py --top-def $(TOP_BUILD)/placed.def > $(TOP_BUILD)/reports/bump_feeds.toml
 
 # stages of one level: synthesis, floorplan, placement, clock tree, routing, GDS
 define level
@@ -244,7 +247,7 @@ $(eval $(call level,TOP,top))
 views-ru: gds-ru
 	@$(STAGE) --name views-ru --stamp $(RU_STAMPS)/views.sha --times $(RU_TIMES) \
 	  --input $(RU_STAMPS)/gds.sha --input flow/scripts/views.tcl --input flow/scripts/corners.tcl --input $(RU_SDC) \
-	  --output $(RU_ABSTRACT)/$(RU).lef $(foreach corner,slow typical fast,--output $(RU_ABSTRACT)/$(RU)_$(corner).lib) \
+	  --output $(RU_ABSTRACT)/$(RU).lef $(foreach corner,slow typical fast,--output $(RU_ABSTRACT)/$(RU)_$(corner).lib --output $(RU_ABSTRACT)/$(RU)_$(corner)_insertion.txt) \
 	  -- $(MAKE) --no-print-directory do-views-ru
 
 do-views-ru:

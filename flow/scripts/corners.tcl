@@ -35,9 +35,9 @@ proc clock_pin_slew { } {
   return $worst
 }
 
-# arrivals at the flops' clock pins, midway between early and late, against
-# their mean; macros and clock gates are no sinks of the tree
-proc report_register_arrivals { } {
+# arrivals at the flops' clock pins, midway between early and late or late
+# alone; macros and clock gates are no sinks of the tree
+proc register_arrivals { {kind midway} } {
   set times {}
   foreach pin [all_registers -clock_pins] {
     set cell [get_cells -of_objects $pin]
@@ -45,14 +45,20 @@ proc report_register_arrivals { } {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if { $early eq "" || $late eq "" } { continue }
-    lappend times [expr {($early + $late) / 2.0}]
+    lappend times [expr {$kind eq "late" ? $late : ($early + $late) / 2.0}]
   }
+  return $times
+}
+
+proc report_register_arrivals { {kind midway} } {
+  set times [register_arrivals $kind]
   if { ![llength $times] } { return }
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set low [tcl::mathfunc::min {*}$times]
   set high [tcl::mathfunc::max {*}$times]
-  puts [format "register clock arrivals: %d pins, mean %.1f, from %.1f to %.1f, at most %.1f from the mean" \
+  puts [format "register clock arrivals ($kind): %d pins, mean %.1f, from %.1f to %.1f, at most %.1f from the mean" \
     [llength $times] $mean $low $high [expr {max($high - $mean, $mean - $low)}]]
+  return $mean
 }
 
 proc report_stage { } {

@@ -9,11 +9,14 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-utl::info FLW 970 "routed: setup [format %.1f $setup], hold [format %.1f $hold]"
+set slews [sta::max_slew_violation_count]
+utl::info FLW 970 "routed: setup [format %.1f $setup], hold [format %.1f $hold], $slews slew violations"
 
-if { $setup < 0 || $hold < 0 } {
+if { $setup < 0 || $hold < 0 || $slews > 0 } {
   remove_fillers
   global_route -start_incremental
+  # detours in detailed routing leave long nets with slow edges
+  repair_design
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
   cap_slvt $::env(SLVT_SHARE) $::env(SLVT_SWAP_MARGIN)
   detailed_placement

@@ -5,6 +5,11 @@ attach_memory_clocks
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+if { [info exists ::env(PARTITION_CELL)] } {
+  source $::env(PROJECT_DIR)/flow/scripts/corners.tcl
+  source $::env(PROJECT_DIR)/flow/scripts/partition_clocks.tcl
+  balance_partition_clocks
+}
 estimate_parasitics -placement
 repair_timing_helper
 

@@ -11,6 +11,13 @@ extract_and_constrain
 report_stage
 
 set corner $::env(CORNERS)
+
+# The top balances its registers against this mean insertion. It is the
+# late arrival, as the top reads it with both corners loaded.
+set insertion [open $::env(VIEWS_OUT)/$::env(DESIGN_NAME)_${corner}_insertion.txt w]
+puts $insertion [format %.1f [report_register_arrivals late]]
+close $insertion
+
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -corner $corner $::env(VIEWS_OUT)/$::env(DESIGN_NAME)_$corner.lib
 if { $corner eq "slow" } {

@@ -64,6 +64,11 @@ export MEMORY_CLOCK_PINS = fakeram_256x64/clk
 # must stay within 30 ps of the mean arrival.
 export CTS_ARGS = -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
+# partitions' registers onto the top's mean arrival
+export PARTITION_CELL = srsf_ru
+export PARTITION_CLOCK_PIN = core_clk
+export PARTITION_INSERTION = $(PROJECT_DIR)/$(RU_ABSTRACT)/srsf_ru_slow_insertion.txt
+export PARTITION_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
