@@ -34,6 +34,18 @@ module srsf_tb;
   // dut ports
   logic core_rst_n = 1'b0;
   logic fabric_rst_n = 1'b0;
+
+  // The reset synchronizers are plain shift registers, so from a random start
+  // the resets inside take random values for their first three edges. The
+  // design's assertions wait until both resets have been low for eight.
+  initial begin
+    $assertoff;
+    fork
+      repeat (8) @(posedge core_clk);
+      repeat (8) @(posedge fabric_clk);
+    join
+    $asserton;
+  end
   logic [127:0] ru_tdata [4];
   logic ru_tvalid [4];
   logic ru_tready [4];
