@@ -18,22 +18,22 @@ set_input_delay {*}[at_mean_arrival core_clk] -min 0 $scan_controls
 set_max_delay -from $scan_controls 10000
 
 # ingress tready
-# tready follows tlast through one gate. Both budgets count from one
-# reference register, whose clock arrival takes the 5% derate late at the
-# input and early at the output, so the derate counts twice on a path that
-# no clock is on. The flow counts both budgets from the mean arrival as a
-# number instead, which cancels on this path, and the sign-off modes keep
-# the reference register.
+# tready follows tlast through one gate. Both port budgets count from
+# one reference register, and the router's timer derates its clock arrival
+# late at the input and early at the output, with no reconvergence credit, so
+# the derate counts twice on a path that no clock is on. The flow counts the
+# late budgets from the mean arrival as a number, which cancels on this path
+# at every corner, and leaves this path's hold to sign-off, which times it
+# with the reference register as the sign-off modes give it. The early
+# budgets keep the reference register, which is right at each corner.
 set tlast [get_ports ru_axis_tlast]
 set tready [get_ports ru_axis_tready]
 set late_mean 0.0
-set early_mean 1e9
 foreach corner [sta::corners] {
-    set mean [mean_clock_arrival core_clk [$corner name]]
-    set late_mean [expr {max($late_mean, $mean)}]
-    set early_mean [expr {min($early_mean, $mean)}]
+    set late_mean [expr {max($late_mean, [mean_clock_arrival core_clk [$corner name]])}]
 }
 set_input_delay -clock core_clk -max [expr {315 + $late_mean}] $tlast
-set_input_delay -clock core_clk -min $early_mean $tlast
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 -add_delay $tlast
 set_output_delay -clock core_clk -max [expr {315 - $late_mean}] $tready
-set_output_delay -clock core_clk -min [expr {-$early_mean}] $tready
+set_output_delay {*}[at_mean_arrival core_clk] -min 0 -add_delay $tready
+set_false_path -hold -from $tlast -to $tready

@@ -107,9 +107,10 @@ period and no hold check.
 Partition budgets
 -----------------
 
-The partition's budgets follow from the top's, because every partition port
-is registered on the top's side of the partition's edge (the RU ingress in
-its register slice, the configuration, spine and symbol signals for each
+The partition's budgets follow from the top's. The RU ingress ports pass
+straight from the top's pins through a port buffer to the partition's pins,
+and every other partition port is registered on the top's side of the
+partition's edge (the configuration, spine and symbol signals for each
 partition, its reset at the last stage of the reset tree, and its energy,
 hold and symbol outputs where they arrive). The outside part of a budget is
 the time that the top spends between its own register or port and the
@@ -130,15 +131,12 @@ The skew term is the port-register window of 5% of the period, by which the
 registers on port paths of both levels may lie from their mean arrival.
 
 RU ingress
-  Each RU port passes a register slice at the top (``srsf_axis_slice``), so
-  the partition's ingress pins are driven from the slice's registers and its
-  ``ru_axis_tready`` ends at the slice's load enables. An input spends
-  53 + 40 + 36 = 129 ps outside the partition and is budgeted at 150 ps.
-  ``ru_axis_tready`` passes two gates to the enables of the slice's two clock
-  gates, whose setup is about 30 ps, so it spends 40 + 2 x 20 + 30 + 36 =
-  146 ps outside and is budgeted at 200 ps. The path from ``ru_axis_tlast``
-  to ``ru_axis_tready`` through the ingress then has 714 - 150 - 200 - 21 =
-  343 ps before the derate on the clock at both ends.
+  The top's own budget of 285 ps reaches the partition's pin through the
+  top's port buffer and up to 30 um of wire, so the partition's input and
+  output budgets are 285 + 30 = 315 ps. ``ru_axis_tready`` follows
+  ``ru_axis_tlast`` through the ingress without a register, so that path has
+  714 - 315 - 315 - 21 = 63 ps inside the partition, and 714 - 285 - 285 - 21
+  = 123 ps at the top for both levels together.
 
 Registered north-edge ports
   An input spends 53 + 40 + 36 = 129 ps outside the partition, and an output
@@ -155,7 +153,7 @@ Scan
 ===============================================  ==========  ==========
 partition ports                                  input       output
 ===============================================  ==========  ==========
-``ru_axis_*``                                    150 ps      200 ps
+``ru_axis_*``                                    315 ps      315 ps
 ``rst_n``, ``cfg_*``, ``seq_*``, ``hold_*``,     150 ps      150 ps
 ``energy_*``, ``sym_*``
 ``scan_in``, ``scan_out`` in ``func``, flow      400 ps      400 ps
@@ -179,6 +177,9 @@ between ``core_clk`` and ``fabric_clk``                         data
 ``set_max_delay``, ``set_false_path -hold`` from   every mode   asynchronous reset pin, released by a
 ``core_rst_n``                                                  synchronizer
 ``set_max_delay`` from ``scan_en``, ``scan_mode``  flow         they switch only between 10 ns shift cycles
+``set_false_path -hold`` from ``ru*_axis_tlast``   flow         the router's timer derates the reference register
+to ``ru*_axis_tready``                                          late at the input and early at the output of this
+                                                                path; sign-off times its hold
 =================================================  ===========  ==================================================
 
 The two pass-through stages have no reset, because the U-plane bus has no
