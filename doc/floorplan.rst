@@ -171,6 +171,14 @@ gives 0.26 W (inputs toggling at 0.1 a cycle, no clock tree yet), so about
 of the supply, which leaves room for the rails and the clock tree. The figure
 is an estimate until the sign-off power run.
 
+The die is fed at a bump array on M9, with VDD and VSS bumps in a
+checkerboard. Each bump is centred on an M9 strap of its own net, so the
+columns stand two strap periods apart (43.2 um) and the rows 40 um apart,
+which gives 12 by 6 bumps, 36 on each rail. The top's IR-drop run takes nine
+points, 2 um apart, along the strap under each 16 um pad as its feed points
+(``power.sources``), written by ``flow/scripts/bump_feeds.py`` from the placed
+DEF.
+
 Scan chains
 -----------
 
@@ -205,8 +213,16 @@ them a macro tree of their own, far from the registers. Afterwards each
 memory gets a buffer of its own at its clock pin, a copy of the nearest
 ungated register leaf's driver, fed from the net that drives that leaf. A
 memory then sees the registers' arrival plus little more than its own
-wire, and the leaves keep their sharp edges. At the top the partitions are
-sinks of the tree with the insertion delay of their timing views.
+wire, and the leaves keep their sharp edges.
+
+At the top the partitions are sinks of the tree, and the tree builder
+balances the top's registers against the latest register in each partition
+(the view's ``max_clock_tree_path``). That leaves the partitions' registers
+ahead of the top's on average, by about 65 ps at SS. The partition's views
+stage therefore writes the mean late arrival of its registers at each corner,
+and after the top's tree buffers go in front of each partition's clock pin
+until the pin's arrival plus that mean meets the top registers' mean within
+half a buffer's delay.
 
 After the tree the constraints are read again, so that the port budgets
 count from the mean arrival at the registers, and setup and hold are

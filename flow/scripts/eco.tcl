@@ -1,6 +1,77 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_DIR)/flow/scripts/corners.tcl
 load_stage 5_3_fillcell.odb
+
+# nets from a pass-through register through repeaters to the next register
+proc passthru_bus_nets { } {
+  if { ![info exists ::env(TOP_PASSTHRU)] } { return {} }
+  set found [dict create]
+  set queue {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match "$::env(TOP_PASSTHRU).*" [$inst getName]] } { continue }
+    set iterm [$inst findITerm QN]
+    if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } { lappend queue [$iterm getNet] }
+  }
+  while { [llength $queue] } {
+    set queue [lassign $queue net]
+    if { [dict exists $found [$net getName]] } { continue }
+    dict set found [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } { continue }
+      set output [$inst findITerm Y]
+      if { $output ne "NULL" && [$output getNet] ne "NULL" } { lappend queue [$output getNet] }
+    }
+  }
+  set nets {}
+  foreach net [dict values $found] {
+    lappend nets [sta::find_net [$net getName]]
+  }
+  utl::info FLW 973 "[llength $nets] nets of the pass-through bus kept out of the slew repair"
+  return $nets
+}
+
+# Repair put single-size repeaters on the long wires of the bus over the
+# partitions, and sign-off found slow edges behind them. Each repeater that
+# drives more than 40 um of wire gets the largest drive of its kind.
+set ::eco_moved_nets {}
+proc upsize_bus_repeaters { bus } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net $bus {
+    set dbnet [$block findNet [get_full_name $net]]
+    set driver NULL
+    set xs {}
+    set ys {}
+    foreach iterm [$dbnet getITerms] {
+      if { [$iterm isOutputSignal] } { set driver $iterm }
+      lassign [$iterm getAvgXY] found x y
+      if { $found } { lappend xs $x; lappend ys $y }
+    }
+    if { $driver eq "NULL" || [llength $xs] < 2 } { continue }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set inst [$driver getInst]
+    if { $span < 40 || ![regexp {^(INV|BUF)x(\d+)f?_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> kind size flavour] } { continue }
+    set target [expr {$kind eq "INV" ? "INVx8" : "BUFx12f"}]_ASAP7_75t_$flavour
+    if { $size >= 8 } { continue }
+    replace_cell [$inst getName] $target
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } { lappend ::eco_moved_nets [$iterm getNet] }
+    }
+    incr count
+  }
+  utl::info FLW 974 "$count repeaters of the pass-through bus upsized"
+}
+
+# nets whose cells the ECO changed by hand lose their wires, to be routed again
+proc destroy_moved_wires { } {
+  foreach net [lsort -unique $::eco_moved_nets] {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } { odb::dbWire_destroy $wire }
+  }
+}
 source $::env(PROJECT_DIR)/flow/scripts/vt_cap.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 extract_and_constrain
@@ -15,11 +86,23 @@ utl::info FLW 970 "routed: setup [format %.1f $setup], hold [format %.1f $hold],
 if { $setup < 0 || $hold < 0 || $slews > 0 } {
   remove_fillers
   global_route -start_incremental
-  # detours in detailed routing leave long nets with slow edges
+  # Detours in detailed routing leave long nets with slow edges. The
+  # pass-through bus crosses the partitions, where new buffers could stand
+  # only in the channels, so its repeaters are upsized instead and the bus
+  # is kept out of the buffering.
+  set bus [passthru_bus_nets]
+  if { [llength $bus] } {
+    upsize_bus_repeaters $bus
+    set_dont_touch $bus
+  }
   repair_design
+  if { [llength $bus] } {
+    unset_dont_touch $bus
+  }
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
   cap_slvt $::env(SLVT_SHARE) $::env(SLVT_SWAP_MARGIN)
   detailed_placement
+  destroy_moved_wires
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
