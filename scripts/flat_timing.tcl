@@ -52,10 +52,18 @@ if { $unannotated } {
   error "flat_timing: $unannotated loaded nets have no parasitics"
 }
 
-read_sdc [input_file [setting SDC]]
-# ideal clocks until the tree is built
+# Ideal clocks until the tree is built. Once it is, the port budgets count
+# from the registers' mean arrival, which the constraints find only with the
+# clocks propagated, so they are read a second time.
+set sdc [input_file [setting SDC]]
 if { [info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) eq "1" } {
+  set ::clock_tree_built 1
+  read_sdc $sdc
   set_propagated_clock [all_clocks]
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $sdc
 }
 
 # worst and total slack in ps, and the endpoints that miss
