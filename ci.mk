@@ -8,9 +8,9 @@ CI_LEVELS := srsf_ru srsf_top
 
 # how far each level's flow goes, and the database that it leaves
 CI_FLOW_srsf_ru ?= views-ru
-CI_FLOW_srsf_top ?= place-top
+CI_FLOW_srsf_top ?= gds-top
 CI_STAGE_srsf_ru ?= final
-CI_STAGE_srsf_top ?= placed
+CI_STAGE_srsf_top ?= final
 CI_FLOORPLAN_srsf_ru ?= check-floorplan-ru
 CI_FLOORPLAN_srsf_top ?= check-floorplan-top
 
@@ -49,7 +49,7 @@ bench_open = $(shell grep -qs '^$(1):bench\b' signoff/pending && echo yes)
 function_checks = lock,design,bench$(if $(call bench_open,$(1)),,$(comma)coverage$(comma)mutants)
 
 CI_STEPS := $(foreach level,$(CI_LEVELS),function-$(level) flow-$(level) early-$(level) layout-$(level) timing-$(level) floorplan-$(level)) \
-  own-srsf_ru own-fail
+  own-srsf_ru own-srsf_top own-fail
 MARKS = $(CI_OUT)/marks
 
 # Every step runs even when an earlier one failed, and leaves a mark only when
@@ -119,6 +119,12 @@ ci-own-srsf_ru: ci-flow-srsf_ru
 	@echo "ci: own checks of srsf_ru's final netlist"
 	$(MAKE) --no-print-directory own-equiv-ru own-scan-ru OWN_STAGE=final OWN=$(CI_OUT)/own
 	@touch $(MARKS)/own-srsf_ru.pass
+
+# equivalence and scan shift of the top's final netlist, with the partition's
+ci-own-srsf_top: ci-flow-srsf_top
+	@echo "ci: own checks of srsf_top's final netlist"
+	$(MAKE) --no-print-directory own-equiv-top own-scan-top OWN_STAGE=final OWN=$(CI_OUT)/own
+	@touch $(MARKS)/own-srsf_top.pass
 
 # every own check fails on its bad input
 ci-own-fail:

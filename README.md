@@ -81,9 +81,10 @@ The test command, which CI runs:
     make ci
 
 It runs sign-off's lock, design, bench, coverage and mutant checks at both
-levels, the partition's flow through detailed routing to its views and the
-top's to placement, the early sign-off run and the layout and slack checks on
-each level's last database, the floorplan checks, equivalence and scan shift
-on the partition's routed netlist, and every own check on its bad input.
+levels, the flow at full size through detailed routing to GDS at both levels
+(the partition's views included), the early sign-off run and the layout and
+slack checks on each level's final database, the floorplan checks,
+equivalence and scan shift on both levels' routed netlists, and every own
+check on its bad input. It takes about an hour and a half on eight threads.
 `make signoff` rebuilds both levels to GDS and runs the sign-off command and
 the own checks on them.
