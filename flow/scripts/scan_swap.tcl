@@ -33,8 +33,3 @@ foreach inst [$block getInsts] {
     utl::error FLW 911 "[$inst getName] is a $cell, which has no scan twin"
   }
 }
-
-# the repair settings hold from the first repair on, where the ports are buffered
-if { [info exists ::env(PNR_SETTINGS_TCL)] } {
-  source $::env(PNR_SETTINGS_TCL)
-}
