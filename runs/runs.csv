@@ -32,3 +32,8 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 012-ingress-port-path srsf_ru signoff,final,-15.4,-40.0,9.9,,0,8181
 013-top-channels du-pins-moved,route,,,,2174,2906,
 013-top-channels channel-blocked,final,-170.4,,6.4,161,0,
+014-level-balance balanced,final,-130.7,,6.6,,0,
+014-level-balance port-budgets,final,-42.6,,7.8,,0,
+014-level-balance srsf_ru,final,13.3,0.0,9.4,,0,
+014-level-balance port-buffer-kept,route,,,,,932,
+014-level-balance bus-repeaters,final,-40.9,-975.5,7.6,,0,
