@@ -8,6 +8,7 @@ set_opt_config -close_reachable 1 -area_per_period 10
 # and the routes overflowed after it. Those cures are off.
 set_signoff_parts -noise_cures 0
 
-# The placement repair took the port buffer off ru_axis_tlast, and sign-off
-# wants a buffer at each port that switches.
+# Sign-off wants a buffer at each port that switches, so repair keeps those
+# that stand. Read after placement, this leaves ru_axis_tlast without one,
+# since the placer's port buffering passes it by.
 set_opt_config -keep_port_buffers 1
