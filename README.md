@@ -14,42 +14,93 @@ sections of the RUs that serve detected UEs. The design uses 40
 The picture is the routed top (four partitions in a row on the south edge,
 the band with the base-sequence and egress-buffer macros on the north, the
 pass-through stages in the first and third channels), drawn by
-`flow/scripts/picture.tcl` from the final DEF of the build of 632ae52.
+`flow/scripts/picture.tcl` from the final DEF of the build of c2d68de.
 
-**Not signed off.** The partition is routed to GDS with its LEF and three
-timing views, and its whole sign-off run fails only on the items that
-signoff/pending lists: setup at `func` SS (-15.4 ps on paths from
-`ru_axis_tlast`, a tool item: both port budgets count from one reference
-register whose clock arrival is derated against itself), a missing port
-buffer on `ru_axis_tlast`, and the run record. The top is routed to GDS with
-no router violation, but its timing is open: -170.4 ps of setup at SS and
-+6.4 ps of hold at FF in the flow's final report, because its tree does not
-yet balance its registers against the partitions' 334 to 418 ps of internal
-insertion (runs/013). The top's whole sign-off run is open, and the RTL is
-not frozen.
+**Not signed off.** Both levels are routed to GDS, and each has had a whole
+sign-off run in both modes at every corner, from the build of c2d68de. The
+RTL is frozen (see below). The partition's run is open only on the missing
+port buffer of `ru_axis_tlast`; all its timing, power, IR, DRC and LVS
+checks pass. The top's run misses static IR drop (8.3% against the top's 2%
+share), the M6 width rule in DRC, setup at `func` SS (-49.1 ps on 57 ends)
+and slew on seven pins of detoured nets, and the partition's open item keeps
+it open too. Its verdict was FAIL, because the rows for the IR drop and the
+DRC markers went into signoff/pending after it ran. signoff/pending lists
+each miss with its figure, runs/014 gives the causes, and the section Open
+below says what is left.
+
+## RTL freeze
+
+The RTL is frozen as rtl/ stands at commit ff668ad. After freeze an RTL change
+needs a reason from a report, a review or a failing test. The first full pass
+through routing and sign-off called for none: its one functional failure, an
+assertion in the top's netlist simulation from random starts, came from the
+bench judging the design before its reset had acted, and was mended in the
+bench.
+
+| level | cells at synthesis | flops | macros | outline (um) | utilization, routed |
+|---|---|---|---|---|---|
+| partition `srsf_ru`, LANES 8 | 51,303 | 6,108 | 8 `fakeram_256x64` | 113.886 x 191.16 | 53.2% beside the macros, 65.6% of the core |
+| top `srsf_top` | 43,641 | 14,992 | 8 `fakeram_256x64`, 4 `srsf_ru` | 504.414 x 252.207 | 32.8% beside the macros and partitions, 82.4% with them |
+| whole design | 248,853 | 39,424 | 40 `fakeram_256x64` | | |
 
 ## Targets and results
 
-Figures come from the build of commit 632ae52 unless a row says otherwise; runs are in runs/.
+Figures come from the build of commit c2d68de, with `THREADS=8`; runs are in
+runs/. `signoff run --record` wrote each level's sign-off figures to
+runs/signoff.csv, and runs/signoff/ keeps the verdict lines of each whole
+run, copied from its output.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5% | 714 ps, setup uncertainty 21 ps | partition routed: +8.7 ps in the flow's constraints, -15.4 ps in sign-off (tool item); top placed: +21.9 ps; top routed: -170.4 ps (open) | runs/012, runs/013, `signoff run signoff/srsf_ru.toml` |
-| hold, FF | uncertainty 8 ps | partition routed: +9.9 ps in sign-off | `signoff run signoff/srsf_ru.toml` |
-| fabric clock | 1,428.57 ps, asynchronous | constrained; the top's crossings pass the early run | CI early step |
+| core clock, SS 0.63 V 100 C, OCV 5% | 714 ps, setup uncertainty 21 ps | partition: +13.3 ps in the flow, every setup check passes in sign-off; top: -40.9 ps in the flow, -49.1 ps on 57 of 32,088 ends in sign-off (open) | runs/014, `signoff run` at both levels |
+| hold, FF | uncertainty 8 ps | partition: +9.4 ps in the flow, passes in sign-off; top: +7.6 ps in the flow, +3.8 ps in sign-off | runs/014, `signoff run` |
+| fabric clock | 1,428.57 ps, asynchronous | constrained; the top's crossings pass sign-off | `signoff run signoff/srsf_top.toml` |
 | symbol cycles, full capacity | equal to the model (6,528) | 6,528 | top bench `+test=workload` |
 | decision window | at most 7,000 cycles | 6,633 | top bench `+test=workload` |
 | slice read path | at most 4 cycles | 4 (assertion in `srsf_read_path`) | both benches |
 | withdrawn macro | in no netlist, DEF or GDS | none | `make check-withdrawn` |
-| cells | about 295,000 (plan) | 250,799 (4 x 51,303 + 45,587) at synthesis; LANES 8 is the largest allowed | build counts of this commit |
-| SLVT share | at most 25% of cells | 24.0% (partition, routed), 13.1% (top, placed) | `scripts/check_vt.py` |
-| scan chains | at most 1,200 flops, balanced within 5% | partition 8 chains of 763 to 764; top 15 core chains of up to 994 and the fabric chain of 90; every chain shifted through on both routed netlists | `make own-scan-ru`, `own-scan-top` with `OWN_STAGE=final` |
-| equivalence | routed netlist equal to the RTL | partition and top: proved (91 s each) | `make own-equiv-ru`, `own-equiv-top` with `OWN_STAGE=final` |
-| four-state reset | no control output unknown | partition 13 outputs, top 11 outputs known (RTL) | `make own-xcheck-ru`, `own-xcheck-top` |
-| static IR drop | 1.0% partition, 2.0% top | partition: passes, fed at the top's via stacks | sign-off `ir` |
-| DRC, LVS | clean | partition: pass; top: router clean, sign-off run open | sign-off `drc`, `lvs`; runs/013 |
+| cells | about 295,000 (plan) | 248,853 (4 x 51,303 + 43,641) at synthesis; LANES 8 is the largest allowed | build counts |
+| SLVT share | at most 25% of cells | 24.0% (partition), 16.3% (top), routed | `scripts/check_vt.py` |
+| utilization | | partition 53.2% beside the macros; top 32.8% beside the macros and partitions | `scripts/check_floorplan.py` on the final DEFs |
+| scan chains | at most 1,200 flops, balanced within 5% | partition 8 chains of 763 to 764; top 15 core chains of up to 994 and the fabric chain of 90; every chain shifted through on both routed netlists, 25 bits each, with the partitions' 32 chains port to port at the top | `make own-scan-ru`, `own-scan-top` with `OWN_STAGE=final` |
+| equivalence | routed netlist equal to the RTL | partition proved in 64 s; top proved in 40 s, the partitions as black boxes | `make own-equiv-ru`, `own-equiv-top` with `OWN_STAGE=final` |
+| four-state reset | no control output unknown | partition 13 outputs, top 11 outputs known, on the RTL and on the routed netlists | `make own-xcheck-*` |
+| port registers | within 5% of the period or 30 ps of the mean arrival | partition: 22.5 ps from the mean at func SS; top: 31.5 ps at func FF, over the own script's 30 ps, and 35.5 ps within the 5% of the period (35.7 ps) in sign-off's `clocks` | `make own-skew-ru`, `own-skew-top` on the final databases |
+| power, TT | 5 mW a macro | partition: 81.2 mW, each macro 3.9 mW from its view and 1.1 mW from the limits (power/instances.tsv); top: 394.8 mW in all, 324.7 mW of it in the four partitions and 40.1 mW in the band's eight macros | sign-off `power` |
+| flat timing | both levels together | func SS: -59.4 ps of setup on 75 ends, and -19.9 ps of hold on the four tlast-to-tready paths, whose reference register the router's timer derates apart at their two ends; func FF: +19.0 ps setup, -12.2 ps hold on the same four paths (open) | `make own-flat` with `FLAT_STAGE=final` |
+| static IR drop | 1.0% partition, 2.0% top | partition: passes, fed at the top's via stacks; top: 8.3% on VDD and 7.4% on VSS (open), fed at the bump array | sign-off `ir` |
+| DRC, LVS | clean | partition: pass; top: LVS passes; DRC fails M6.W.2 (1,982 markers of the M6 width limit by the partitions' north edge, open) | sign-off `drc`, `lvs` |
 | coverage | 90% of lines and branches | partition 99.1% / 98.6%, top 99.4% / 98.0% | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | partition 29/30, 19/20; top 28/30, 18/20 | sign-off `mutants` |
+
+## Open
+
+- Top setup at `func` SS: the misses lie in the combiner, the energy sum
+  and the sorter, on wires that the global route detours around the
+  congestion between the partitions' north edge and the band (y 200 to
+  204 um), and in the clock wires there. TT, FF and the shift mode pass.
+- Top slew: seven pins at SS, worst on a combiner register's data input.
+- Top static IR drop: 8.3% on VDD and 7.4% on VSS at the bump array. The run
+  draws each partition's power at one point at its centre, and the top's
+  own cells in the band still see 3.3%. Denser bumps or wider M8 and M9
+  straps are called for and not yet tried.
+- The partition's `ru_axis_tlast` has no port buffer. A build that kept one
+  met the partition's timing but left the top unroutable (runs/014).
+- Flat timing of both levels with the router's timer reads -59.4 ps of setup
+  and -19.9 ps of hold at SS. The hold misses and the worst setup ends are
+  the four `tlast`-to-`tready` paths, whose reference register that timer
+  derates apart at the two ends; sign-off's own timer passes them at each
+  level. The own port-skew script puts the top's port registers 31.5 ps from
+  the mean at FF, over its 30 ps, while sign-off's `clocks` check passes.
+- Top DRC: 1,982 markers of M6.W.2 (M6 at most 640 nm wide) in the windows
+  that sign-off judged, 2.16 um apart along the partitions' north edge, most
+  likely the M6 pads of the via stacks under the 0.8 um M8 straps. Not yet
+  analysed; M8 straps of at most 0.64 um are the first thing to try.
+- Mutant survivors without a better test yet: in the partition,
+  `srsf_clock_gate` with `in_reset` inverted and the reset of
+  `u_read_path.t_valid` stuck at 1; at the top, `alloc_killed` in the slice
+  store, a bit of `hold_slice`, the saturation of `ru_count` and `sending`
+  of the energy output stuck at 1.
 
 ## Layout of the repository
 
