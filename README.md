@@ -93,9 +93,10 @@ run, copied from its output.
   level. The own port-skew script puts the top's port registers 31.5 ps from
   the mean at FF, over its 30 ps, while sign-off's `clocks` check passes.
 - Top DRC: 1,982 markers of M6.W.2 (M6 at most 640 nm wide) in the windows
-  that sign-off judged, 2.16 um apart along the partitions' north edge, most
-  likely the M6 pads of the via stacks under the 0.8 um M8 straps. Not yet
-  analysed; M8 straps of at most 0.64 um are the first thing to try.
+  that sign-off judged, 2.16 um apart along the partitions' north edge. The
+  via stacks from M5 to M8 under the 0.8 um M8 straps have ten cut rows and
+  M6 pads 0.756 um tall. M8 straps of at most 0.64 um, or fewer cut rows,
+  are called for and not yet tried.
 - Mutant survivors without a better test yet: in the partition,
   `srsf_clock_gate` with `in_reset` inverted and the reset of
   `u_read_path.t_valid` stuck at 1; at the top, `alloc_killed` in the slice
