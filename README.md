@@ -137,6 +137,9 @@ levels, the flow at full size through detailed routing to GDS at both levels
 (the partition's views included), the early sign-off run and the layout and
 slack checks on each level's final database, the floorplan checks,
 equivalence and scan shift on both levels' routed netlists, and every own
-check on its bad input. It takes about an hour and a half on eight threads.
+check on its bad input. A clean clone of cc49891 passed it with 15 of 15
+steps in 75 minutes on eight threads, and its databases equalled those of
+the build that the figures come from; the later commits change only
+documents, signoff/pending and a comment.
 `make signoff` rebuilds both levels to GDS and runs the sign-off command and
 the own checks on them.
