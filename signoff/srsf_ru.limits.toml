@@ -25,3 +25,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.040]
+
+# outline at 62% utilization: (7,476 um2 of cells with scan flops + 5,618 um2
+# of the withdrawn macros' area) / 0.62 = 21,119 um2 of core, 113.886 x 191.16 um
+# with its ring; it never grows with the rebank
+[[goal]]
+figure = "die_area_um2"
+max = 21800

@@ -85,3 +85,9 @@ max = 6528
 [[goal]]
 figure = "bench_decision_cycles"
 max = 7000
+
+# outline 2:1 from the partition row: 4 x 113.886 um partitions, three
+# channels of at most 12 um and 6.48 um strips give 504.5 x 252.3 um
+[[goal]]
+figure = "die_area_um2"
+max = 127300
