@@ -307,6 +307,7 @@ check-fail:
 	@echo "check-fail: every check failed on its bad input, as expected"
 include scripts.mk
 include ci.mk
+include views.mk
 
 # every level from a clean checkout to GDS, then sign-off and the own checks
 SIGNOFF_CMD ?= signoff

@@ -143,3 +143,57 @@ the build that the figures come from; the later commits change only
 documents, signoff/pending and a comment.
 `make signoff` rebuilds both levels to GDS and runs the sign-off command and
 the own checks on them.
+
+### Hand-off views
+
+`make views` writes the hand-off views of both levels from each level's final
+database (`6_final.odb`, with `final.gds`) into build/views/srsf_ru/ and
+build/views/srsf_top/, and then runs `make check-views`. The views are never
+committed. `make handoff-ru` or `make handoff-top` writes one level's alone.
+
+| view | file in build/views/LEVEL/ | target |
+|---|---|---|
+| GDS, merged with the macros' layouts (and the partitions' at the top) | `LEVEL.gds` | `handoff-ru`, `handoff-top` |
+| LEF abstract | `LEVEL.lef` | `handoff-ru`, `handoff-top` |
+| Liberty at SS, TT and FF | `LEVEL_SS.lib`, `LEVEL_TT.lib`, `LEVEL_FF.lib` | `handoff-ru`, `handoff-top` |
+| netlist | `LEVEL.v` | `handoff-ru`, `handoff-top` |
+| netlist with supply connections | `LEVEL_pg.v` | `handoff-ru`, `handoff-top` |
+| SPEF at SS, TT and FF | `LEVEL_SS.spef`, `LEVEL_TT.spef`, `LEVEL_FF.spef` | `handoff-ru`, `handoff-top` |
+| SDC of each sign-off mode | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | `handoff-ru`, `handoff-top` |
+
+Each corner is written in a session of its own with only that corner's
+libraries loaded, and the flow constraints are read without
+set_driving_cell, so that no port driver is counted into the arcs. The
+partition's Liberty views are written in the same way as the views that the
+top is built with (build/srsf_ru/abstract, made by `make views-ru`).
+The netlist with supply connections also holds the taps, fill cells and
+decaps, which the plain netlist leaves out as `final.v` does. The kit has one
+set of extraction rules, so the three SPEF files come from the same
+extraction. The SDC views are the files that each level's sign-off
+configuration lists for a mode, joined in the order given. They source the
+port constraints and the sign-off helper as those files do, so they are read
+from the repository's root.
+
+`make check-views` runs two checks on the views:
+
+- `scripts/check_withdrawn.py` fails if `fakeram_256x128` names a structure
+  in any GDS (read with KLayout's Python module at `PYTHON_EXE`) or appears
+  in any netlist, DEF, LEF, Liberty, SPEF or SDC file.
+- `scripts/check_views.py` holds the partition's views in
+  build/srsf_ru/abstract against the routed partition and the hand-off
+  views. The LEF macro must have the size of the DIEAREA in `final.def`, and
+  every LEF and Liberty view must have exactly the ports of `final.v`, with
+  their directions. At each corner the abstract's Liberty and the hand-off
+  Liberty must have the same set of arcs (related pin, pin and timing type),
+  and every table value must agree within 1 ps (`VIEWS_TOLERANCE`). The top's
+  hand-off LEF and Liberty are checked against its `final.def` and `final.v`
+  in the same way.
+
+`make check-fail-views` shows each check failing on its bad input in
+tests/cases/view_checks: a GDS holding a `fakeram_256x128` structure, made at
+test time, a LEF with that macro, and a partition whose abstract has an older
+outline, a port of the wrong direction, a port and its arcs missing and a
+clock-to-output 30 ps off. `VIEWS_OUT` writes the views elsewhere.
+`VIEWS_ODB_RU` names another copy of the partition's final database, and
+`VIEWS_FINAL_RU` the stem of its `final.gds`, `final.def` and `final.v`
+(`VIEWS_ODB_TOP` and `VIEWS_FINAL_TOP` for the top).
