@@ -148,11 +148,19 @@ own-equiv-top:
 own_expect_fail = out=$$($(1) 2>&1); status=$$?; echo "$$out" | tail -3; \
   if [ $$status -eq 0 ] || ! echo "$$out" | grep -q "$(2)"; then echo "own-fail: $(3) did not fail as expected"; exit 1; fi
 
+# A register path that misses a 60 ps clock, and a feedthrough that misses what
+# its port budgets leave. The target fails only when every case fails setup.
+FLAT_CASES := flat flat_feedthrough
 own-flat-case:
-	@$(MAKE) --no-print-directory own-flat FLAT_STAGE=case FLAT_OUT=$(OWN)/cases/flat FLAT_RUNS=func/SS \
-	  FLAT_TOP=own_flat_top FLAT_INSTANCES="u_part_a u_part_b" \
-	  FLAT_NETLISTS="$(OWN_CASES)/flat_top.v $(OWN_CASES)/flat_part.v" FLAT_SDC_func=$(OWN_CASES)/flat.sdc \
-	  FLAT_TOP_SPEF_SS=$(OWN_CASES)/flat_top.spef FLAT_PARTITION_SPEF_SS=$(OWN_CASES)/flat_part.spef FLAT_CLOCK_TREE=1
+	@failed=0; for input in $(FLAT_CASES); do \
+	  verdict=$$($(MAKE) --no-print-directory own-flat FLAT_STAGE=case FLAT_OUT=$(OWN)/cases/$$input FLAT_RUNS=func/SS \
+	    FLAT_TOP=own_flat_top FLAT_INSTANCES="u_part_a u_part_b" \
+	    FLAT_NETLISTS="$(OWN_CASES)/flat_top.v $(OWN_CASES)/flat_part.v" FLAT_SDC_func=$(OWN_CASES)/$$input.sdc \
+	    FLAT_TOP_SPEF_SS=$(OWN_CASES)/flat_top.spef FLAT_PARTITION_SPEF_SS=$(OWN_CASES)/flat_part.spef \
+	    FLAT_CLOCK_TREE=1 2>&1 | grep '^flat_timing '); \
+	  echo "$$verdict, $$input.sdc"; \
+	  case "$$verdict" in *"FAIL, worst setup -"*) failed=$$((failed + 1));; esac; \
+	done; [ $$failed -lt $(words $(FLAT_CASES)) ]
 
 own-skew-case:
 	@$(MAKE) --no-print-directory own-skew-run-own_skew_case-func-SS SKEW_OUT=$(OWN)/cases/skew \

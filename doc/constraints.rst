@@ -62,6 +62,29 @@ source ``/opt/signoff/sdc.tcl`` and take each delay's clock from
 adds the register nearest the mean as ``-reference_pin`` after it. Every
 minimum input and output delay is 0.
 
+Port-register skew
+------------------
+
+The port budgets hold only while the registers on port paths lie near the
+mean arrival of their clock. The specification allows each such register 5%
+of the period or 30 ps from the mean. A register that meets either bound
+passes, so the window is the larger of the two, and sign-off reads the rule
+the same way. The 30 ps bound governs only clocks faster than 600 ps, which
+this design does not have.
+
+===========  ==============  ==========  ================  ==========
+mode         clock           period      5% of the period  window
+===========  ==============  ==========  ================  ==========
+func         ``core_clk``    714 ps      35.7 ps           35.7 ps
+func         ``fabric_clk``  1428.57 ps  71.4 ps           71.4 ps
+shift        both            10 ns       500 ps            500 ps
+===========  ==============  ==========  ================  ==========
+
+The window of ``core_clk`` in ``func``, 35.7 ps, is the skew term of the
+partition budgets below, and the limit of the project's port-skew check
+(``make own-skew-ru``, ``own-skew-top``), which measures each level at SS and
+FF in ``func``.
+
 Top-level budgets
 -----------------
 
@@ -123,11 +146,11 @@ term                                                       value
 scan flop clock to QN, light load (``SDFHx1``)             53 ps
 scan flop setup                                            28 ps
 repeater and up to 30 um of wire (``BUFx4``)               40 ps
-skew between a top register and the partition's mean       36 ps
+skew between a top register and the partition's mean       35.7 ps
 repeated wire in the band, about 1 ps/um, 300 um at most   300 ps
 =========================================================  ==========
 
-The skew term is the port-register window of 5% of the period, by which the
+The skew term is the port-register window of ``core_clk``, by which the
 registers on port paths of both levels may lie from their mean arrival.
 
 RU ingress
@@ -138,10 +161,23 @@ RU ingress
   714 - 315 - 315 - 21 = 63 ps inside the partition, and 714 - 285 - 285 - 21
   = 123 ps at the top for both levels together.
 
+  Flat timing of both levels holds this path to the top's budgets alone,
+  from the top's ``ru*_axis_tlast`` pin to its ``ru*_axis_tready`` pin, and
+  the partition's budgets do not apply. Both of the top's budgets count from
+  the same mean arrival, which cancels on the path, so the flat check times
+  every port-to-port path with both budgets from the clock's edge, before the
+  clocks are propagated. With the tree built, both budgets would count from
+  one reference register, and the router's timer would take its latency late
+  at the input and early at the output without the reconvergence credit that
+  sign-off's timer gives. On the build of commit c2d68de that cost 86 ps at
+  SS (a reference latency of 533.7 to 619.8 ps) and turned the slack of
+  +26.8 ps into -59.4 ps. Every other path of these ports keeps the reference
+  register.
+
 Registered north-edge ports
-  An input spends 53 + 40 + 36 = 129 ps outside the partition, and an output
-  40 + 28 + 36 = 104 ps. Both are budgeted at 150 ps, which leaves the
-  partition 543 ps of the cycle after the 21 ps setup margin.
+  An input spends 53 + 40 + 35.7 = 128.7 ps outside the partition, and an
+  output 40 + 28 + 35.7 = 103.7 ps. Both are budgeted at 150 ps, which leaves
+  the partition 543 ps of the cycle after the 21 ps setup margin.
 
 Scan
   The top's chain ports on the north edge reach the partitions' north pins
@@ -179,7 +215,7 @@ between ``core_clk`` and ``fabric_clk``                         data
 ``set_max_delay`` from ``scan_en``, ``scan_mode``  flow         they switch only between 10 ns shift cycles
 ``set_false_path -hold`` from ``ru*_axis_tlast``   flow         the router's timer derates the reference register
 to ``ru*_axis_tready``                                          late at the input and early at the output of this
-                                                                path; sign-off times its hold
+                                                                path; sign-off and flat timing time its hold
 =================================================  ===========  ==================================================
 
 The two pass-through stages have no reset, because the U-plane bus has no

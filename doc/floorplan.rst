@@ -206,10 +206,10 @@ Clock tree
 ----------
 
 Each level builds its own tree from its clock ports with a skew bound of
-25 ps, below the 30 ps within which sign-off holds the registers on port
-paths to the mean arrival. The memories' clock pins are taken off the clock
-net before the tree is built, since the tree builder would otherwise give
-them a macro tree of their own, far from the registers. Afterwards each
+25 ps, below the port-register window of 35.7 ps about the mean arrival
+(Constraints, section Port-register skew). The memories' clock pins are
+taken off the clock net before the tree is built, since the tree builder
+would otherwise give them a macro tree of their own, far from the registers. Afterwards each
 memory gets a buffer of its own at its clock pin, a copy of the nearest
 ungated register leaf's driver, fed from the net that drives that leaf. A
 memory then sees the registers' arrival plus little more than its own

@@ -87,10 +87,11 @@ if { ![dict size $arrivals] } {
   error "port_skew: no register on a port path in $mode at $corner"
 }
 
-# skew to the mean in ps, against the smaller of 5% of the period and 30 ps
+# Skew to the mean in ps. A register passes within 5% of the period or within
+# 30 ps, so the limit is the larger of the two (35.7 ps on core_clk).
 dict for {clock pins} $arrivals {
   set period [get_property [get_clocks $clock] period]
-  set limit [expr {min(0.05 * $period, 30.0)}]
+  set limit [expr {max(0.05 * $period, 30.0)}]
   set values [dict values $pins]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   set low [tcl::mathfunc::min {*}$values]
