@@ -11,6 +11,12 @@ synth = "build/srsf_top/synth.v"
 def = "build/srsf_top/$stage.def"
 gds = "build/srsf_top/final.gds"
 
+# the top bench's runs beyond the twelve of designs/srsf_top.json (tb/plusargs_top_extra.txt)
+[[extra_bench]]
+top = "srsf_tb"
+files = ["tb/srsf_tb.sv"]
+plusargs = ["+test=saturate +seed=13", "+test=collide +seed=14"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]

@@ -1022,6 +1022,32 @@ module srsf_ru_tb;
   end
 
   // energies
+  //
+  // Two survivors of sign-off's mutant draw (seed 1) touch the lane energies, and no run can catch
+  // them, because no stimulus that the interface allows makes the ports differ:
+  //
+  // - rtl/srsf_read_path.sv:479, t_valid without its reset. In reset t_valid takes p_valid, which
+  //   the first reset edge clears, so from the second reset cycle on it is 0 as in the design. Only
+  //   a reset of one cycle in the middle of a pass leaves t_valid high for one cycle; r_valid
+  //   (sum_valid) then rises once with r_start, r_end and r_first low, since their t stages kept
+  //   their reset. That cycle loads acc_i and acc_q in the lanes and nothing else: w_valid needs
+  //   r_end, window_first needs r_start, and the extra cycle of lane_busy only clocks pipeline
+  //   registers that no valid strobe reads. acc is read only where sum_start is low, and the first
+  //   RE after a reset always has sum_start, as window_run is reset, so the load is overwritten
+  //   before anything reads it. This holds for any input, legal or not.
+  // - rtl/srsf_clock_gate.sv:12, lane 4's gate open as busy | rst_n instead of busy | ~rst_n. Out
+  //   of reset the lane's clock runs in every cycle; every register of the lane with an enable
+  //   (phase_run, acc, energy_acc, energy) has one that implies busy, and the free-running
+  //   pipeline registers are read only by strobes inside busy, so the extra edges change nothing
+  //   that is read. In a reset that meets the lane idle, phase_run and energy keep their values
+  //   instead of clearing. energy is loaded by the same edge that raises pass_done, so energy_out
+  //   never sends an energy from before the reset; phase_run is read only with phase_first low,
+  //   and the first RE after a reset is the first RE of a pass (seq_first), which starts the
+  //   phase from 0 and loads phase_run. Only a pass continued across a reset without its
+  //   seq_first could tell them apart, and a pass always begins with seq_first, its settings being
+  //   valid only with it (doc/interface.rst, partition ports).
+  //
+  // Both were simulated by hand in a copy of the RTL and pass every run, as their proof says.
   int q_record [16];
   int q_pass [16];
   int unsigned q_cycle [16];
@@ -1033,6 +1059,8 @@ module srsf_ru_tb;
   logic [31:0] pass_energy [L];
   logic [5:0] held_ue = '0;
   logic [31:0] held_value = '0;
+  logic [31:0] sent_value = '0;
+  logic sent_known = 1'b0;
 
   // shifts equal modulo n_cs_max rotate alike
   function automatic logic same_shift(input int record, input int a, input int b);
@@ -1059,13 +1087,25 @@ module srsf_ru_tb;
       q_count = 0;
       got = 0;
       seen = '0;
+      sent_known = 1'b0;
     end else if (loaded) begin
-      // between passes the energy port keeps its last values
+      // between passes the energy port keeps its last values, and the value is the last energy
+      // sent: the port holds, it does not fall back to zero once the pass has left. Where a
+      // pass ends on lanes past UE 63, which leave without energy_valid, the value is theirs
+      // and only the first test applies.
       if (energy_valid === 1'b0 && q_count == 0
-          && cycle - last_pass_end > (energy_latency == 0 ? 64 : energy_latency) + L + 2
-          && (energy_ue !== held_ue || energy_value !== held_value))
-        fail($sformatf("energy_ue %0d energy_value %0d changed from %0d %0d with no energy due",
-                       energy_ue, energy_value, held_ue, held_value));
+          && cycle - last_pass_end > (energy_latency == 0 ? 64 : energy_latency) + L + 2) begin
+        if (energy_ue !== held_ue || energy_value !== held_value)
+          fail($sformatf("energy_ue %0d energy_value %0d changed from %0d %0d with no energy due",
+                         energy_ue, energy_value, held_ue, held_value));
+        else if (sent_known && energy_value !== sent_value)
+          fail($sformatf("energy_value %0d between passes, the last energy sent was %0d",
+                         energy_value, sent_value));
+      end
+      if (energy_valid === 1'b1) begin
+        sent_value = energy_value;
+        sent_known = 1'b1;
+      end
 
       if (seq_valid && seq_last) begin
         last_pass_end = cycle;
@@ -1110,6 +1150,8 @@ module srsf_ru_tb;
           end
           got++;
           if (got == pass_ues(pass)) begin
+            if (pass_ues(pass) < L)
+              sent_known = 1'b0;
             if (sym(record, Y_FLAGS) & (1 << P_DOMINANT)) begin
               best = sym(record, Y_DOMINANT) - pass * L;
               if (best >= 0 && best < L)

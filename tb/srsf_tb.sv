@@ -322,6 +322,9 @@ module srsf_tb;
     longint gap;
     int attr;
     logic last;
+    longint repeat_count;
+    logic [127:0] repeat_header;
+    logic [127:0] repeat_last;
     attr = -1;
     @(negedge core_clk);
     forever begin
@@ -335,6 +338,18 @@ module srsf_tb;
         end
         "d": ru_beat(r, 0, attr, 1'b0, read_hex(fd_ru[r]), 1'b1);
         "l": ru_beat(r, 0, attr, 1'b1, read_hex(fd_ru[r]), attr < 0);
+        // a number of copies of one two-beat section, header and tlast beat, that no symbol
+        // tracks, so that a counter can be driven to saturation without a vector file per beat
+        "m": begin
+          repeat_count = read_int(fd_ru[r]);
+          repeat_header = read_hex(fd_ru[r]);
+          repeat_last = read_hex(fd_ru[r]);
+          attr = -1;
+          for (longint k = 0; k < repeat_count; k++) begin
+            ru_beat(r, 0, attr, 1'b0, repeat_header, 1'b0);
+            ru_beat(r, 0, attr, 1'b1, repeat_last, 1'b0);
+          end
+        end
         "I": repeat (read_int(fd_ru[r])) @(negedge core_clk);
         "F": flags[read_int(fd_ru[r])] = 1'b1;
         "W": begin
@@ -402,6 +417,27 @@ module srsf_tb;
   end
 
   // du checker
+  //
+  // Two survivors of sign-off's mutant draw (seed 1) change a partition's outputs only in cycles
+  // that the top never reads, so no run of this bench can catch them; the partition's bench
+  // checks both outputs in every cycle, and catches both mutations there:
+  //
+  // - rtl/srsf_hold_port.sv:77 in u_ru0, hold_slice 4'b1000 instead of 0 without a request. The
+  //   hold read itself needs req_valid (hold_read), so no macro is read; m_slice then picks slice
+  //   3's read data into hold_rsp_data while hold_rsp_valid is low. The egress reads
+  //   hold_rsp_data only into the combiner's held words, whose gate opens with capture, a data
+  //   token at the capture stage, which is exactly hold_rsp_valid (assertion in srsf_egress), or
+  //   in reset, when the hold port's m_slice is cleared; every held word is captured again before
+  //   the select stage reads it.
+  // - rtl/srsf_energy_out.sv:50 in u_ru0, energy_value loaded in every cycle instead of only
+  //   while sending, so it falls to 0 between passes. The energy sum registers every partition's
+  //   energy_value in each cycle but counts it only behind in_valid, which is energy_valid of
+  //   u_ru0 a cycle late, and energy_valid implies sending; the sum, the threshold test and the
+  //   sorter's cells take their operands only behind valid strobes.
+  //
+  // The cases saturate and collide, run as sign-off's extra bench (tb/plusargs_top_extra.txt),
+  // catch two others: LATE[3] wrapping past 0xFFFF, and a header that RU1 accepts in the cycle
+  // in which its symbol starts with RU1 taking part being freed as if RU1 were missing.
   int window_limit = 0;
   longint decision_max = 0;
   int decision_symbol = -1;
