@@ -54,7 +54,7 @@ FLOORPLAN_SCRIPTS := flow/scripts/wire_rc.tcl flow/scripts/scan_swap.tcl
 PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/vt_cap.tcl tools/repair_settings.tcl \
   flow/scripts/partition_feeds.py \
   flow/scripts/export.tcl flow/scripts/report_timing.tcl flow/scripts/picture.tcl
-CTS_SCRIPTS := flow/scripts/pre_cts.tcl flow/scripts/memory_clocks.tcl flow/scripts/post_cts.tcl flow/scripts/vt_cap.tcl \
+CTS_SCRIPTS := flow/scripts/pre_cts.tcl flow/scripts/gate_clones.tcl flow/scripts/memory_clocks.tcl flow/scripts/post_cts.tcl flow/scripts/vt_cap.tcl \
   flow/scripts/corners.tcl flow/scripts/partition_clocks.tcl
 GRT_SCRIPTS := flow/scripts/pre_grt.tcl flow/scripts/post_grt.tcl flow/scripts/vt_cap.tcl
 ROUTE_SCRIPTS := flow/scripts/check_route.py flow/scripts/export.tcl flow/scripts/report_routed.tcl
@@ -62,7 +62,7 @@ ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/vt_cap.tcl flow/scripts/corners
 GDS_SCRIPTS := flow/scripts/export.tcl flow/scripts/report_routed.tcl flow/scripts/corners.tcl flow/scripts/picture.tcl
 
 # settings that each stage reads; floorplan and placement take the rest
-CTS_VARS := PRE_CTS_TCL MEMORY_CLOCK_PINS CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL HOLD_SLACK_MARGIN \
+CTS_VARS := PRE_CTS_TCL MEMORY_CLOCK_PINS CLOCK_GATE_MAX_SINKS CLOCK_GATE_MAX_SPAN CTS_BUFFERS CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL HOLD_SLACK_MARGIN \
   PARTITION_CELL PARTITION_CLOCK_PIN PARTITION_INSERTION PARTITION_CLOCK_BUFFER
 GRT_VARS := GLOBAL_ROUTE_ARGS PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR ROUTING_LAYER_ADJUSTMENT
 ROUTE_VARS := DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION FILL_CELLS
@@ -119,6 +119,15 @@ TOP_CHECK_ARGS :=
 TOP_AFTER_PLACE = $(PYTHON) flow/scripts/partition_feeds.py --top-def $(TOP_BUILD)/placed.def \
   --partition-def $(RU_BUILD)/final.def --instance u_ru0 > $(TOP_BUILD)/reports/partition_feeds.toml && \
   $(PYTHON) flow/scripts/bump_feeds.py --top-def $(TOP_BUILD)/placed.def > $(TOP_BUILD)/reports/bump_feeds.toml
+
+# The sign-off configurations list the feed points that the placed top
+# gives; make feeds copies them there and check-feeds compares.
+FEEDS := signoff/$(RU).toml:$(TOP_BUILD)/reports/partition_feeds.toml signoff/$(TOP).toml:$(TOP_BUILD)/reports/bump_feeds.toml
+.PHONY: feeds check-feeds
+feeds check-feeds:
+	@for pair in $(FEEDS); do \
+	  $(PYTHON) flow/scripts/set_feeds.py --config $${pair%%:*} --feeds $${pair#*:} $(if $(filter check-feeds,$@),--check) || exit 1; \
+	done
 
 # stages of one level: synthesis, floorplan, placement, clock tree, routing, GDS
 define level
@@ -304,6 +313,8 @@ check-fail:
 	@$(call expect_fail,$(PYTHON) scripts/check_vt.py $(FAIL_CASES)/slvt_heavy.def,FAIL. SLVT 60.0%,check_vt)
 	@$(call expect_fail,$(PYTHON) scripts/check_floorplan.py --level $(RU) --def $(FAIL_CASES)/floorplan_bad.def \
 	  --config $(FAIL_CASES)/floorplan.mk $(foreach f,$(CELL_LEFS) $(MACRO_LEF),--lef $(f)) --top-layer M5 --top-supply-layer M5,FAIL. 13 checks. 3 failed,check_floorplan)
+	@$(call expect_fail,$(PYTHON) flow/scripts/set_feeds.py --check --feeds $(FAIL_CASES)/feeds.toml \
+	  --config $(FAIL_CASES)/feeds_stale.toml,lists other feed points,set_feeds)
 	@echo "check-fail: every check failed on its bad input, as expected"
 include scripts.mk
 include ci.mk

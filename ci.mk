@@ -12,7 +12,7 @@ CI_FLOW_srsf_top ?= gds-top
 CI_STAGE_srsf_ru ?= final
 CI_STAGE_srsf_top ?= final
 CI_FLOORPLAN_srsf_ru ?= check-floorplan-ru
-CI_FLOORPLAN_srsf_top ?= check-floorplan-top
+CI_FLOORPLAN_srsf_top ?= check-floorplan-top check-feeds
 
 # sign-off checks of a stage's database
 CI_LAYOUT_placed := placement,macros,grid
@@ -129,5 +129,5 @@ ci-own-srsf_top: ci-flow-srsf_top
 # every own check fails on its bad input
 ci-own-fail:
 	@echo "ci: own checks on their bad inputs"
-	$(MAKE) --no-print-directory own-fail OWN=$(CI_OUT)/own
+	$(MAKE) --no-print-directory own-fail check-fail check-fail-views OWN=$(CI_OUT)/own
 	@touch $(MARKS)/own-fail.pass

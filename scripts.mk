@@ -9,7 +9,7 @@ OWN_SIM = $(or $(SIM_RUN),$(error SIM_RUN must give the simulator's command, wit
 
 OWN_TARGETS := own-checks own-scan-ru own-scan-top own-xcheck-ru own-xcheck-top own-xcheck-ru-netlist \
   own-xcheck-top-netlist own-flat own-flat-spef own-skew-ru own-skew-top own-equiv-ru own-equiv-top \
-  own-fail own-flat-case own-skew-case
+  own-fail own-flat-case own-skew-case own-ir-top own-ir-case
 .PHONY: $(OWN_TARGETS)
 $(OWN_TARGETS) own-flat-run-% own-skew-run-%: THREADS = $(OWN_THREADS)
 
@@ -22,7 +22,7 @@ own_word = $(word $(1),$(subst -, ,$(2)))
 # one check at a time, to keep to OWN_THREADS cores
 .NOTPARALLEL: own-checks
 own-checks: own-scan-ru own-scan-top own-xcheck-ru own-xcheck-top own-xcheck-ru-netlist own-xcheck-top-netlist \
-  own-flat own-skew-ru own-skew-top own-equiv-ru own-equiv-top
+  own-flat own-skew-ru own-skew-top own-equiv-ru own-equiv-top own-ir-top
 
 # scan shift through every chain of a level, on its placed or final netlist
 own_scan = $(PYTHON) scripts/scan_shift.py --netlist build/$(1)/$(OWN_STAGE).v --top $(1) \
@@ -135,14 +135,45 @@ own-skew-ru:
 own-skew-top:
 	@$(call own_skew,$(TOP))
 
-# equivalence of each level's netlist with its RTL, scan held off
+# Equivalence of each level's netlist with its RTL, scan held off. The
+# layout splits clock gates into copies, which the checker cannot pair with
+# the RTL's one gate, so each copy is first merged back into its original,
+# once it is shown to take the same clock, enable and test enable.
 EQUIV_LIBS = $(SLOW_LIBS) $(MACRO_LIB)
-own_equiv = bash tools/equiv.sh --top $(1) --netlist build/$(1)/$(OWN_STAGE).v --out $(OWN)/equiv_$(1) \
+own_equiv = mkdir -p $(OWN) && $(PYTHON) scripts/merge_gate_copies.py build/$(1)/$(OWN_STAGE).v $(OWN)/$(1)_merged.v && \
+  bash tools/equiv.sh --top $(1) --netlist $(OWN)/$(1)_merged.v --out $(OWN)/equiv_$(1) \
   --label $(OWN_STAGE) --threads $(OWN_THREADS) $(foreach lib,$(EQUIV_LIBS),--lib $(lib))
 own-equiv-ru:
 	@$(call own_equiv,$(RU)) --clock core_clk -- $(RU_RTL)
 own-equiv-top:
 	@$(call own_equiv,$(TOP)) --clock core_clk --clock fabric_clk --blackbox $(RU) -- $(TOP_RTL)
+
+# static drop at the top, each partition drawing its power over its feed stacks
+IR_OUT ?= $(OWN)/ir
+IR_LABEL ?= $(TOP)
+IR_ODB ?= $(TOP_RESULTS)/6_final.odb
+IR_FEEDS ?= $(TOP_BUILD)/reports/bump_feeds.toml
+IR_POWER ?= build/signoff/$(TOP)-final/power/instances.tsv
+IR_PARTITION_POWER ?= build/signoff/$(RU)-final/power/instances.tsv
+IR_NETS ?= VDD VSS
+# the top's share of the supply, as ir_drop_pct in signoff/srsf_top.limits.toml
+IR_LIMIT_PCT ?= 2.0
+IR_UNMATCHED_PCT ?= 1.0
+# as [power] macro_mw in signoff/srsf_top.limits.toml
+IR_MACRO_MW ?= fakeram_256x64 1.1
+
+# The inputs are copied first, so that a flow run that rewrites the build
+# meanwhile cannot change them under the solver.
+own-ir-top:
+	@mkdir -p $(IR_OUT)/inputs
+	@cp $(IR_ODB) $(IR_OUT)/inputs/top.odb && cp $(IR_FEEDS) $(IR_OUT)/inputs/bump_feeds.toml && \
+	  cp $(IR_POWER) $(IR_OUT)/inputs/top_power.tsv && cp $(IR_PARTITION_POWER) $(IR_OUT)/inputs/partition_power.tsv
+	@ODB=$(IR_OUT)/inputs/top.odb FEEDS=$(IR_OUT)/inputs/bump_feeds.toml POWER=$(IR_OUT)/inputs/top_power.tsv \
+	  PARTITION_POWER=$(IR_OUT)/inputs/partition_power.tsv OUT=$(IR_OUT) LABEL=$(IR_LABEL) NETS="$(IR_NETS)" \
+	  MACRO_MW="$(IR_MACRO_MW)" LIMIT_PCT=$(IR_LIMIT_PCT) UNMATCHED_PCT=$(IR_UNMATCHED_PCT) PARTITION_MASTER=$(RU) \
+	  timeout $(OWN_TIMEOUT) $(PNR_CMD) scripts/top_ir.tcl > $(IR_OUT)/top_ir.log 2>&1; status=$$?; \
+	  grep 'top_ir' $(IR_OUT)/top_ir.log || tail -3 $(IR_OUT)/top_ir.log; \
+	  [ $$status -eq 0 ] && grep -q '^top_ir $(IR_LABEL): PASS' $(IR_OUT)/top_ir.log
 
 # each check fails on its short bad input, with the reason given
 own_expect_fail = out=$$($(1) 2>&1); status=$$?; echo "$$out" | tail -3; \
@@ -168,6 +199,12 @@ own-skew-case:
 	  SKEW_LIBS_own_skew_case_SS="$(SLOW_LIBS)" SKEW_SDC_own_skew_case=$(OWN_CASES)/skew.sdc \
 	  && $(PYTHON) scripts/timing_verdict.py port_skew --label own_skew_case func/SS=$(OWN)/cases/skew/own_skew_case-func-SS.log
 
+# The top fed from a single bump of each net. The limit is one that the
+# whole bump array meets by far, so that only the lost bumps can fail it.
+own-ir-case:
+	@$(MAKE) --no-print-directory own-ir-top IR_OUT=$(OWN)/cases/ir IR_LABEL=own_ir_case \
+	  IR_FEEDS=$(OWN_CASES)/top_ir_one_bump.toml IR_LIMIT_PCT=10
+
 own-fail:
 	@$(call own_expect_fail,$(PYTHON) scripts/scan_shift.py --netlist $(OWN_CASES)/scan_bad.v --top own_scan_bad \
 	  --config $(OWN_CASES)/scan.mk $(foreach file,$(SIM_MODELS),--model $(file)) --clock clk \
@@ -180,4 +217,7 @@ own-fail:
 	@$(call own_expect_fail,bash tools/equiv.sh --top own_equiv_bad --netlist $(OWN_CASES)/equiv_bad.v \
 	  --out $(OWN)/cases/equiv --label case --clock clk $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
 	  -- $(OWN_CASES)/equiv_bad.sv,FAIL. not equivalent,equivalence)
+	@$(call own_expect_fail,$(PYTHON) scripts/merge_gate_copies.py $(OWN_CASES)/gate_copy_bad.v $(OWN)/cases/gate_copy_bad.v,\
+	  pin ENA comes from,merge_gate_copies)
+	@$(call own_expect_fail,$(MAKE) --no-print-directory own-ir-case,top_ir own_ir_case: FAIL. own cells,top_ir)
 	@echo "own-fail: every own check failed on its bad input, as expected"

@@ -64,12 +64,17 @@ the lanes in the middle. Rows keep 2 um from a bank along x and 1 um along y.
    * - ``ru_axis_tdata`` in bus order, then ``ru_axis_tvalid``, ``ru_axis_tlast`` and ``ru_axis_tready`` together
      - south
      - M5
-   * - ``seq_*``, ``hold_*``, ``energy_*``, ``sym_*``, ``cfg_*``, ``rst_n``, ``core_clk``, ``scan_*``
+   * - ``cfg_*`` and ``sym_*``, ``seq_*``, then ``core_clk``, ``rst_n`` and ``scan_*``, ``energy_*``, ``hold_*``, west to east
      - north
      - M5
 
 The ingress handshake pins stand together because ``ru_axis_tready``
-follows ``ru_axis_tlast`` through a few gates of the ingress. The lanes fill
+follows ``ru_axis_tlast`` through a few gates of the ingress. The north pins
+are spread over the whole edge in groups, west to east in the order of the
+top's units that they serve along the band (registers, sequencer, energy
+sum, combiner), so that the nets of the four partitions leave the channel
+above them without crossing. Each group takes a share of the edge that
+follows its pin count (31, 22, 6, 9 and 32%). The lanes fill
 the middle, the ingress gathers at the south under the RU pins, and the read
 path settles at the centre between the bank columns.
 
@@ -96,28 +101,38 @@ is therefore a multiple of 48 nm, which sets the channel, and the die follows
 from the strips and the channels.
 The band keeps the eight band macros along the north core
 edge in two groups of four, each built as two mirrored pairs (MY, R0) whose
-pins face a 20 um channel between them. Their row (y = 207.36 um) is the
+pins face a 20 um channel between them. The base-sequence group stands at
+the west end of the band (x = 1.08 um) and the egress group at x = 300 um,
+so that the 192 um between them hold the registers, the sequencer, the
+sorter and the energy sum in the order of their data flow, and the egress
+logic and its combiner lie east of their macros under the DU pins. With
+the groups 40 um apart about the centre, the sorter (2,760 um2 of cells)
+found no room in the band and was strung down the channel between
+``u_ru1`` and ``u_ru2`` to the south strip and back. Their row (y = 207.36 um) is the
 highest that puts their M4 pins on M4 tracks, since the router reaches no
 macro pin off its tracks. An 8 um channel left the macros' nets to leave
-through too narrow a mouth, and global routing overflowed there. The base-sequence group ends 20 um
-west of the centre, where the spine starts, and the egress group begins 20 um
-east of it. The egress logic lies east of its macros, under the DU pins. Over
-a macro only M6 runs east and west, so DU pins above the egress macros drew
-the port nets across them, and global routing overflowed there. The energy
-sum and sorter sit between the groups.
+through too narrow a mouth, and global routing overflowed there. Over a
+macro only M6 runs east and west, so DU pins above the egress macros drew
+the port nets across them, and global routing overflowed there. The AHB and
+DU pins therefore start 4 um east of their macro groups.
 
 ==========================================  ======  ===============================
 ports                                       edge    place
 ==========================================  ======  ===============================
-``ruN_axis_*``                              south   under partition N, in order
+``ruN_axis_*``                              south   under partition N's own pins, in their order
 ``upb_in_*``                                west    along the partition row
 ``upb_out_*``                               east    along the partition row
-``ahb_*``                                   north   40 um to 172 um
+``ahb_*``                                   north   112 um to 190 um
 clocks, resets, ``scan_*``                  north   192 um to 272 um
-``du_axis_*``                               north   377 um to 484 um
+``du_axis_*``                               north   411 um to 494 um
 ==========================================  ======  ===============================
 
-Pins of the top are on M7 (north and south) and M6 (west and east).
+Pins of the top are on M7 (north and south) and M6 (west and east). The
+partition's placer packs its RU pins into about 12 um of its south edge, so
+the top reads their places from the partition's LEF and puts its
+``ruN_axis_*`` pins straight under them, in the same order, on every second
+M7 track. Their wires then cross the 6.48 um strip instead of running along
+it, which matters most for ``tlast`` and ``tready``.
 
 Pass-through
 ------------

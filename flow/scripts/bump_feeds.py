@@ -11,7 +11,7 @@ def main():
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--power", default="VDD")
     parser.add_argument("--ground", default="VSS")
-    parser.add_argument("--columns-every", type=int, default=2, help="strap periods between bump columns")
+    parser.add_argument("--column-pitch", type=float, default=43.2, help="um between bump columns")
     parser.add_argument("--row-pitch", type=float, default=40.0)
     parser.add_argument("--pad", type=float, default=16.0)
     parser.add_argument("--step", type=float, default=2.0, help="feed points along a strap under a pad")
@@ -25,7 +25,9 @@ def main():
     top = max(max(y1, y2) for net in (args.power, args.ground) for _, _, y1, _, y2 in straps[net])
 
     # checkerboard of bumps, each centred on a strap of its own net
-    columns = power[::args.columns_every]
+    period = power[1] - power[0] if len(power) > 1 else args.column_pitch
+    every = max(1, round(args.column_pitch / period))
+    columns = power[::every]
     rows = []
     y = args.row_pitch / 2
     while y + args.pad / 2 <= top:
@@ -43,8 +45,8 @@ def main():
                 points[net].append((round(strap, 3), round(y + offset, 3)))
                 offset += args.step
 
-    print(f"# {len(columns)} x {len(rows)} bumps, {args.pad} um pads, columns every {args.columns_every} "
-          f"{args.layer} strap periods, rows {args.row_pitch} um apart; feed points every {args.step} um "
+    print(f"# {len(columns)} x {len(rows)} bumps, {args.pad} um pads, columns {every * period:g} um apart "
+          f"on every {every} {args.layer} straps, rows {args.row_pitch} um apart; feed points every {args.step} um "
           f"along the strap under each pad")
     for net in (args.power, args.ground):
         entries = ", ".join(f'["{args.layer}", {x}, {y}]' for x, y in points[net])

@@ -9,6 +9,17 @@ estimate_parasitics -placement
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing_helper -setup
 
+# Sign-off wants a buffer on every input that switches, and the placer's
+# port buffering passes these by.
+if { [info exists ::env(PORT_BUFFER_INPUTS)] } {
+  foreach port $::env(PORT_BUFFER_INPUTS) {
+    insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [get_nets -of_objects [get_ports $port]] \
+      -buffer_name ${port}_buffer -net_name ${port}_buffered
+  }
+  estimate_parasitics -placement
+  repair_timing_helper -setup
+}
+
 # vt mix
 source $::env(PROJECT_DIR)/flow/scripts/vt_cap.tcl
 cap_slvt $::env(SLVT_SHARE) $::env(SLVT_SWAP_MARGIN)

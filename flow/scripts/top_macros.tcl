@@ -4,7 +4,6 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_uy [expr {[$core yMax] / double($dbu)}]
-set centre [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set strip $::env(TOP_STRIP)
 set channel $::env(TOP_CHANNEL)
 set site_width 0.054
@@ -81,22 +80,24 @@ proc place_group { block names x y bank_width pin_channel site_width } {
   }
 }
 
-# base-sequence table west of the centre, where the spine starts
+# base-sequence table at the west end of the band, egress buffer east of the
+# centre with the egress logic beyond it under the DU pins, and the
+# registers, sequencer, sorter and energy sum between the two groups
 set west [instances_of $block fakeram_256x64 $::env(TOP_WEST_MACROS)]
-# egress buffer east of the centre, under the DU pins
 set east [instances_of $block fakeram_256x64 $::env(TOP_EAST_MACROS)]
 if { [llength $west] != 4 || [llength $east] != 4 } {
   utl::error FLW 931 "expected 4 and 4 band macros, found [llength $west] and [llength $east]"
 }
-set gap $::env(TOP_CENTRE_GAP)
-place_group $block $west [expr {$centre - $gap / 2.0 - $group_width}] $bank_y $bank_width $pin_channel $site_width
-place_group $block $east [expr {$centre + $gap / 2.0}] $bank_y $bank_width $pin_channel $site_width
+set west_left [expr {max($core_lx, $::env(TOP_WEST_GROUP_X))}]
+set east_left $::env(TOP_EAST_GROUP_X)
+place_group $block $west $west_left $bank_y $bank_width $pin_channel $site_width
+place_group $block $east $east_left $bank_y $bank_width $pin_channel $site_width
 
 # The channel under each group carries the partitions' north pins, the
 # macros' nets and the traffic around the group. Placed cells there left the
 # detailed route 2,906 violations that it could not close, so the placer
 # keeps out of it.
-foreach left [list [expr {$centre - $gap / 2.0 - $group_width}] [expr {$centre + $gap / 2.0}]] {
+foreach left [list $west_left $east_left] {
   set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($band_bottom * $dbu)}] \
     [expr {round(($left + $group_width) * $dbu)}] [expr {round($bank_y * $dbu)}]]
   $blockage setSoft

@@ -45,6 +45,8 @@ export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
 export MAX_WIRE_LENGTH = 150
+export PORT_BUFFER_INPUTS = ru_axis_tlast
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export SLVT_SHARE = 0.24
 # ps of setup slack that a cell swapped back to LVT must keep
 export SLVT_SWAP_MARGIN = 15
@@ -53,9 +55,14 @@ export SKIP_REPORT_METRICS = 1
 # clock tree
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/pre_cts.tcl
 export MEMORY_CLOCK_PINS = fakeram_256x64/clk
+export CLOCK_GATE_MAX_SINKS = 48
+export CLOCK_GATE_MAX_SPAN = 40
 # The tree builder spends skew on setup unless bounded, and port registers
-# must stay within 30 ps of the mean arrival.
-export CTS_ARGS = -max_skew 25
+# must stay within 30 ps of the mean arrival. SLVT buffers take the
+# partition's insertion at SS from 247 ps in LVT to 204 ps, and 5% of
+# variation on each side of a path between the levels grows with it.
+export CTS_BUFFERS = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ARGS = -max_skew 25 -buf_list {$(CTS_BUFFERS)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -24,7 +24,8 @@ export CORE_AREA = 1.08 1.08 503.334 251.127
 export TOP_STRIP = 6.48
 export TOP_CHANNEL = 11.970
 export TOP_MACRO_CHANNEL = 20
-export TOP_CENTRE_GAP = 40
+export TOP_WEST_GROUP_X = 1.08
+export TOP_EAST_GROUP_X = 300
 export TOP_WEST_MACROS = *bseq*
 export TOP_EAST_MACROS = *egress*
 export TOP_PASSTHRU = u_passthru
@@ -60,15 +61,20 @@ export SKIP_REPORT_METRICS = 1
 # clock tree
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/pre_cts.tcl
 export MEMORY_CLOCK_PINS = fakeram_256x64/clk
+export CLOCK_GATE_MAX_SINKS = 48
+export CLOCK_GATE_MAX_SPAN = 40
 # The tree builder spends skew on setup unless bounded, and port registers
-# must stay within 30 ps of the mean arrival.
-export CTS_ARGS = -max_skew 25
+# must stay within 30 ps of the mean arrival. SLVT buffers take the
+# partition's insertion at SS from 247 ps in LVT to 204 ps, and 5% of
+# variation on each side of a path between the levels grows with it.
+export CTS_BUFFERS = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ARGS = -max_skew 25 -buf_list {$(CTS_BUFFERS)}
 export SKIP_CTS_REPAIR_TIMING = 1
 # partitions' registers onto the top's mean arrival
 export PARTITION_CELL = srsf_ru
 export PARTITION_CLOCK_PIN = core_clk
 export PARTITION_INSERTION = $(PROJECT_DIR)/$(RU_ABSTRACT)/srsf_ru_slow_insertion.txt
-export PARTITION_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
+export PARTITION_CLOCK_BUFFER = BUFx4f_ASAP7_75t_SL
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
@@ -94,4 +100,7 @@ export SCAN_ASYNC_PORTS = core_rst_n
 
 # power mesh
 export TOP_M8_PITCH = 10.8
-export TOP_M8_WIDTH = 0.8
+export TOP_M8_WIDTH = 2.0
+export TOP_M9_PITCH = 10.8
+export TOP_M9_WIDTH = 2.0
+export TOP_STACK_ROWS = 5
