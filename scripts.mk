@@ -201,6 +201,8 @@ own-skew-case:
 
 # The top fed from a single bump of each net. The limit is one that the
 # whole bump array meets by far, so that only the lost bumps can fail it.
+# It needs the routed top and a whole sign-off run's power tables, and its
+# bumps sit on the straps of the mesh of runs/015, so it stands outside own-fail.
 own-ir-case:
 	@$(MAKE) --no-print-directory own-ir-top IR_OUT=$(OWN)/cases/ir IR_LABEL=own_ir_case \
 	  IR_FEEDS=$(OWN_CASES)/top_ir_one_bump.toml IR_LIMIT_PCT=10
@@ -219,5 +221,4 @@ own-fail:
 	  -- $(OWN_CASES)/equiv_bad.sv,FAIL. not equivalent,equivalence)
 	@$(call own_expect_fail,$(PYTHON) scripts/merge_gate_copies.py $(OWN_CASES)/gate_copy_bad.v $(OWN)/cases/gate_copy_bad.v,\
 	  pin ENA comes from,merge_gate_copies)
-	@$(call own_expect_fail,$(MAKE) --no-print-directory own-ir-case,top_ir own_ir_case: FAIL. own cells,top_ir)
 	@echo "own-fail: every own check failed on its bad input, as expected"

@@ -37,3 +37,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 014-level-balance srsf_ru,final,13.3,0.0,9.4,,0,
 014-level-balance port-buffer-kept,route,,,,,932,
 014-level-balance bus-repeaters,final,-40.9,-975.5,7.6,,0,
+015-closure srsf_ru,final,5.7,0.0,10.0,,0,
+015-closure srsf_top cfee030,final,5.9,0.0,10.0,10,0,
+015-closure srsf_top mesh-5.4,final,2.3,0.0,9.9,242,,

@@ -124,9 +124,9 @@ workload = "test=workload"
 # the feed points on the strap under each pad. The lines below are
 # generated: flow/scripts/bump_feeds.py writes them from the top's placed
 # DEF to build/srsf_top/reports/bump_feeds.toml.
-# 12 x 6 bumps, 16.0 um pads, columns 43.2 um apart on every 4 M9 straps, rows 40.0 um apart; feed points every 2.0 um along the strap under each pad
-sources.VDD = [["M9", 10.48, 12.0], ["M9", 10.48, 14.0], ["M9", 10.48, 16.0], ["M9", 10.48, 18.0], ["M9", 10.48, 20.0], ["M9", 10.48, 22.0], ["M9", 10.48, 24.0], ["M9", 10.48, 26.0], ["M9", 10.48, 28.0], ["M9", 10.48, 92.0], ["M9", 10.48, 94.0], ["M9", 10.48, 96.0], ["M9", 10.48, 98.0], ["M9", 10.48, 100.0], ["M9", 10.48, 102.0], ["M9", 10.48, 104.0], ["M9", 10.48, 106.0], ["M9", 10.48, 108.0], ["M9", 10.48, 172.0], ["M9", 10.48, 174.0], ["M9", 10.48, 176.0], ["M9", 10.48, 178.0], ["M9", 10.48, 180.0], ["M9", 10.48, 182.0], ["M9", 10.48, 184.0], ["M9", 10.48, 186.0], ["M9", 10.48, 188.0], ["M9", 53.68, 52.0], ["M9", 53.68, 54.0], ["M9", 53.68, 56.0], ["M9", 53.68, 58.0], ["M9", 53.68, 60.0], ["M9", 53.68, 62.0], ["M9", 53.68, 64.0], ["M9", 53.68, 66.0], ["M9", 53.68, 68.0], ["M9", 53.68, 132.0], ["M9", 53.68, 134.0], ["M9", 53.68, 136.0], ["M9", 53.68, 138.0], ["M9", 53.68, 140.0], ["M9", 53.68, 142.0], ["M9", 53.68, 144.0], ["M9", 53.68, 146.0], ["M9", 53.68, 148.0], ["M9", 53.68, 212.0], ["M9", 53.68, 214.0], ["M9", 53.68, 216.0], ["M9", 53.68, 218.0], ["M9", 53.68, 220.0], ["M9", 53.68, 222.0], ["M9", 53.68, 224.0], ["M9", 53.68, 226.0], ["M9", 53.68, 228.0], ["M9", 96.88, 12.0], ["M9", 96.88, 14.0], ["M9", 96.88, 16.0], ["M9", 96.88, 18.0], ["M9", 96.88, 20.0], ["M9", 96.88, 22.0], ["M9", 96.88, 24.0], ["M9", 96.88, 26.0], ["M9", 96.88, 28.0], ["M9", 96.88, 92.0], ["M9", 96.88, 94.0], ["M9", 96.88, 96.0], ["M9", 96.88, 98.0], ["M9", 96.88, 100.0], ["M9", 96.88, 102.0], ["M9", 96.88, 104.0], ["M9", 96.88, 106.0], ["M9", 96.88, 108.0], ["M9", 96.88, 172.0], ["M9", 96.88, 174.0], ["M9", 96.88, 176.0], ["M9", 96.88, 178.0], ["M9", 96.88, 180.0], ["M9", 96.88, 182.0], ["M9", 96.88, 184.0], ["M9", 96.88, 186.0], ["M9", 96.88, 188.0], ["M9", 140.08, 52.0], ["M9", 140.08, 54.0], ["M9", 140.08, 56.0], ["M9", 140.08, 58.0], ["M9", 140.08, 60.0], ["M9", 140.08, 62.0], ["M9", 140.08, 64.0], ["M9", 140.08, 66.0], ["M9", 140.08, 68.0], ["M9", 140.08, 132.0], ["M9", 140.08, 134.0], ["M9", 140.08, 136.0], ["M9", 140.08, 138.0], ["M9", 140.08, 140.0], ["M9", 140.08, 142.0], ["M9", 140.08, 144.0], ["M9", 140.08, 146.0], ["M9", 140.08, 148.0], ["M9", 140.08, 212.0], ["M9", 140.08, 214.0], ["M9", 140.08, 216.0], ["M9", 140.08, 218.0], ["M9", 140.08, 220.0], ["M9", 140.08, 222.0], ["M9", 140.08, 224.0], ["M9", 140.08, 226.0], ["M9", 140.08, 228.0], ["M9", 183.28, 12.0], ["M9", 183.28, 14.0], ["M9", 183.28, 16.0], ["M9", 183.28, 18.0], ["M9", 183.28, 20.0], ["M9", 183.28, 22.0], ["M9", 183.28, 24.0], ["M9", 183.28, 26.0], ["M9", 183.28, 28.0], ["M9", 183.28, 92.0], ["M9", 183.28, 94.0], ["M9", 183.28, 96.0], ["M9", 183.28, 98.0], ["M9", 183.28, 100.0], ["M9", 183.28, 102.0], ["M9", 183.28, 104.0], ["M9", 183.28, 106.0], ["M9", 183.28, 108.0], ["M9", 183.28, 172.0], ["M9", 183.28, 174.0], ["M9", 183.28, 176.0], ["M9", 183.28, 178.0], ["M9", 183.28, 180.0], ["M9", 183.28, 182.0], ["M9", 183.28, 184.0], ["M9", 183.28, 186.0], ["M9", 183.28, 188.0], ["M9", 226.48, 52.0], ["M9", 226.48, 54.0], ["M9", 226.48, 56.0], ["M9", 226.48, 58.0], ["M9", 226.48, 60.0], ["M9", 226.48, 62.0], ["M9", 226.48, 64.0], ["M9", 226.48, 66.0], ["M9", 226.48, 68.0], ["M9", 226.48, 132.0], ["M9", 226.48, 134.0], ["M9", 226.48, 136.0], ["M9", 226.48, 138.0], ["M9", 226.48, 140.0], ["M9", 226.48, 142.0], ["M9", 226.48, 144.0], ["M9", 226.48, 146.0], ["M9", 226.48, 148.0], ["M9", 226.48, 212.0], ["M9", 226.48, 214.0], ["M9", 226.48, 216.0], ["M9", 226.48, 218.0], ["M9", 226.48, 220.0], ["M9", 226.48, 222.0], ["M9", 226.48, 224.0], ["M9", 226.48, 226.0], ["M9", 226.48, 228.0], ["M9", 269.68, 12.0], ["M9", 269.68, 14.0], ["M9", 269.68, 16.0], ["M9", 269.68, 18.0], ["M9", 269.68, 20.0], ["M9", 269.68, 22.0], ["M9", 269.68, 24.0], ["M9", 269.68, 26.0], ["M9", 269.68, 28.0], ["M9", 269.68, 92.0], ["M9", 269.68, 94.0], ["M9", 269.68, 96.0], ["M9", 269.68, 98.0], ["M9", 269.68, 100.0], ["M9", 269.68, 102.0], ["M9", 269.68, 104.0], ["M9", 269.68, 106.0], ["M9", 269.68, 108.0], ["M9", 269.68, 172.0], ["M9", 269.68, 174.0], ["M9", 269.68, 176.0], ["M9", 269.68, 178.0], ["M9", 269.68, 180.0], ["M9", 269.68, 182.0], ["M9", 269.68, 184.0], ["M9", 269.68, 186.0], ["M9", 269.68, 188.0], ["M9", 312.88, 52.0], ["M9", 312.88, 54.0], ["M9", 312.88, 56.0], ["M9", 312.88, 58.0], ["M9", 312.88, 60.0], ["M9", 312.88, 62.0], ["M9", 312.88, 64.0], ["M9", 312.88, 66.0], ["M9", 312.88, 68.0], ["M9", 312.88, 132.0], ["M9", 312.88, 134.0], ["M9", 312.88, 136.0], ["M9", 312.88, 138.0], ["M9", 312.88, 140.0], ["M9", 312.88, 142.0], ["M9", 312.88, 144.0], ["M9", 312.88, 146.0], ["M9", 312.88, 148.0], ["M9", 312.88, 212.0], ["M9", 312.88, 214.0], ["M9", 312.88, 216.0], ["M9", 312.88, 218.0], ["M9", 312.88, 220.0], ["M9", 312.88, 222.0], ["M9", 312.88, 224.0], ["M9", 312.88, 226.0], ["M9", 312.88, 228.0], ["M9", 356.08, 12.0], ["M9", 356.08, 14.0], ["M9", 356.08, 16.0], ["M9", 356.08, 18.0], ["M9", 356.08, 20.0], ["M9", 356.08, 22.0], ["M9", 356.08, 24.0], ["M9", 356.08, 26.0], ["M9", 356.08, 28.0], ["M9", 356.08, 92.0], ["M9", 356.08, 94.0], ["M9", 356.08, 96.0], ["M9", 356.08, 98.0], ["M9", 356.08, 100.0], ["M9", 356.08, 102.0], ["M9", 356.08, 104.0], ["M9", 356.08, 106.0], ["M9", 356.08, 108.0], ["M9", 356.08, 172.0], ["M9", 356.08, 174.0], ["M9", 356.08, 176.0], ["M9", 356.08, 178.0], ["M9", 356.08, 180.0], ["M9", 356.08, 182.0], ["M9", 356.08, 184.0], ["M9", 356.08, 186.0], ["M9", 356.08, 188.0], ["M9", 399.28, 52.0], ["M9", 399.28, 54.0], ["M9", 399.28, 56.0], ["M9", 399.28, 58.0], ["M9", 399.28, 60.0], ["M9", 399.28, 62.0], ["M9", 399.28, 64.0], ["M9", 399.28, 66.0], ["M9", 399.28, 68.0], ["M9", 399.28, 132.0], ["M9", 399.28, 134.0], ["M9", 399.28, 136.0], ["M9", 399.28, 138.0], ["M9", 399.28, 140.0], ["M9", 399.28, 142.0], ["M9", 399.28, 144.0], ["M9", 399.28, 146.0], ["M9", 399.28, 148.0], ["M9", 399.28, 212.0], ["M9", 399.28, 214.0], ["M9", 399.28, 216.0], ["M9", 399.28, 218.0], ["M9", 399.28, 220.0], ["M9", 399.28, 222.0], ["M9", 399.28, 224.0], ["M9", 399.28, 226.0], ["M9", 399.28, 228.0], ["M9", 442.48, 12.0], ["M9", 442.48, 14.0], ["M9", 442.48, 16.0], ["M9", 442.48, 18.0], ["M9", 442.48, 20.0], ["M9", 442.48, 22.0], ["M9", 442.48, 24.0], ["M9", 442.48, 26.0], ["M9", 442.48, 28.0], ["M9", 442.48, 92.0], ["M9", 442.48, 94.0], ["M9", 442.48, 96.0], ["M9", 442.48, 98.0], ["M9", 442.48, 100.0], ["M9", 442.48, 102.0], ["M9", 442.48, 104.0], ["M9", 442.48, 106.0], ["M9", 442.48, 108.0], ["M9", 442.48, 172.0], ["M9", 442.48, 174.0], ["M9", 442.48, 176.0], ["M9", 442.48, 178.0], ["M9", 442.48, 180.0], ["M9", 442.48, 182.0], ["M9", 442.48, 184.0], ["M9", 442.48, 186.0], ["M9", 442.48, 188.0], ["M9", 485.68, 52.0], ["M9", 485.68, 54.0], ["M9", 485.68, 56.0], ["M9", 485.68, 58.0], ["M9", 485.68, 60.0], ["M9", 485.68, 62.0], ["M9", 485.68, 64.0], ["M9", 485.68, 66.0], ["M9", 485.68, 68.0], ["M9", 485.68, 132.0], ["M9", 485.68, 134.0], ["M9", 485.68, 136.0], ["M9", 485.68, 138.0], ["M9", 485.68, 140.0], ["M9", 485.68, 142.0], ["M9", 485.68, 144.0], ["M9", 485.68, 146.0], ["M9", 485.68, 148.0], ["M9", 485.68, 212.0], ["M9", 485.68, 214.0], ["M9", 485.68, 216.0], ["M9", 485.68, 218.0], ["M9", 485.68, 220.0], ["M9", 485.68, 222.0], ["M9", 485.68, 224.0], ["M9", 485.68, 226.0], ["M9", 485.68, 228.0]]
-sources.VSS = [["M9", 5.08, 52.0], ["M9", 5.08, 54.0], ["M9", 5.08, 56.0], ["M9", 5.08, 58.0], ["M9", 5.08, 60.0], ["M9", 5.08, 62.0], ["M9", 5.08, 64.0], ["M9", 5.08, 66.0], ["M9", 5.08, 68.0], ["M9", 5.08, 132.0], ["M9", 5.08, 134.0], ["M9", 5.08, 136.0], ["M9", 5.08, 138.0], ["M9", 5.08, 140.0], ["M9", 5.08, 142.0], ["M9", 5.08, 144.0], ["M9", 5.08, 146.0], ["M9", 5.08, 148.0], ["M9", 5.08, 212.0], ["M9", 5.08, 214.0], ["M9", 5.08, 216.0], ["M9", 5.08, 218.0], ["M9", 5.08, 220.0], ["M9", 5.08, 222.0], ["M9", 5.08, 224.0], ["M9", 5.08, 226.0], ["M9", 5.08, 228.0], ["M9", 48.28, 12.0], ["M9", 48.28, 14.0], ["M9", 48.28, 16.0], ["M9", 48.28, 18.0], ["M9", 48.28, 20.0], ["M9", 48.28, 22.0], ["M9", 48.28, 24.0], ["M9", 48.28, 26.0], ["M9", 48.28, 28.0], ["M9", 48.28, 92.0], ["M9", 48.28, 94.0], ["M9", 48.28, 96.0], ["M9", 48.28, 98.0], ["M9", 48.28, 100.0], ["M9", 48.28, 102.0], ["M9", 48.28, 104.0], ["M9", 48.28, 106.0], ["M9", 48.28, 108.0], ["M9", 48.28, 172.0], ["M9", 48.28, 174.0], ["M9", 48.28, 176.0], ["M9", 48.28, 178.0], ["M9", 48.28, 180.0], ["M9", 48.28, 182.0], ["M9", 48.28, 184.0], ["M9", 48.28, 186.0], ["M9", 48.28, 188.0], ["M9", 91.48, 52.0], ["M9", 91.48, 54.0], ["M9", 91.48, 56.0], ["M9", 91.48, 58.0], ["M9", 91.48, 60.0], ["M9", 91.48, 62.0], ["M9", 91.48, 64.0], ["M9", 91.48, 66.0], ["M9", 91.48, 68.0], ["M9", 91.48, 132.0], ["M9", 91.48, 134.0], ["M9", 91.48, 136.0], ["M9", 91.48, 138.0], ["M9", 91.48, 140.0], ["M9", 91.48, 142.0], ["M9", 91.48, 144.0], ["M9", 91.48, 146.0], ["M9", 91.48, 148.0], ["M9", 91.48, 212.0], ["M9", 91.48, 214.0], ["M9", 91.48, 216.0], ["M9", 91.48, 218.0], ["M9", 91.48, 220.0], ["M9", 91.48, 222.0], ["M9", 91.48, 224.0], ["M9", 91.48, 226.0], ["M9", 91.48, 228.0], ["M9", 145.48, 12.0], ["M9", 145.48, 14.0], ["M9", 145.48, 16.0], ["M9", 145.48, 18.0], ["M9", 145.48, 20.0], ["M9", 145.48, 22.0], ["M9", 145.48, 24.0], ["M9", 145.48, 26.0], ["M9", 145.48, 28.0], ["M9", 145.48, 92.0], ["M9", 145.48, 94.0], ["M9", 145.48, 96.0], ["M9", 145.48, 98.0], ["M9", 145.48, 100.0], ["M9", 145.48, 102.0], ["M9", 145.48, 104.0], ["M9", 145.48, 106.0], ["M9", 145.48, 108.0], ["M9", 145.48, 172.0], ["M9", 145.48, 174.0], ["M9", 145.48, 176.0], ["M9", 145.48, 178.0], ["M9", 145.48, 180.0], ["M9", 145.48, 182.0], ["M9", 145.48, 184.0], ["M9", 145.48, 186.0], ["M9", 145.48, 188.0], ["M9", 177.88, 52.0], ["M9", 177.88, 54.0], ["M9", 177.88, 56.0], ["M9", 177.88, 58.0], ["M9", 177.88, 60.0], ["M9", 177.88, 62.0], ["M9", 177.88, 64.0], ["M9", 177.88, 66.0], ["M9", 177.88, 68.0], ["M9", 177.88, 132.0], ["M9", 177.88, 134.0], ["M9", 177.88, 136.0], ["M9", 177.88, 138.0], ["M9", 177.88, 140.0], ["M9", 177.88, 142.0], ["M9", 177.88, 144.0], ["M9", 177.88, 146.0], ["M9", 177.88, 148.0], ["M9", 177.88, 212.0], ["M9", 177.88, 214.0], ["M9", 177.88, 216.0], ["M9", 177.88, 218.0], ["M9", 177.88, 220.0], ["M9", 177.88, 222.0], ["M9", 177.88, 224.0], ["M9", 177.88, 226.0], ["M9", 177.88, 228.0], ["M9", 221.08, 12.0], ["M9", 221.08, 14.0], ["M9", 221.08, 16.0], ["M9", 221.08, 18.0], ["M9", 221.08, 20.0], ["M9", 221.08, 22.0], ["M9", 221.08, 24.0], ["M9", 221.08, 26.0], ["M9", 221.08, 28.0], ["M9", 221.08, 92.0], ["M9", 221.08, 94.0], ["M9", 221.08, 96.0], ["M9", 221.08, 98.0], ["M9", 221.08, 100.0], ["M9", 221.08, 102.0], ["M9", 221.08, 104.0], ["M9", 221.08, 106.0], ["M9", 221.08, 108.0], ["M9", 221.08, 172.0], ["M9", 221.08, 174.0], ["M9", 221.08, 176.0], ["M9", 221.08, 178.0], ["M9", 221.08, 180.0], ["M9", 221.08, 182.0], ["M9", 221.08, 184.0], ["M9", 221.08, 186.0], ["M9", 221.08, 188.0], ["M9", 275.08, 52.0], ["M9", 275.08, 54.0], ["M9", 275.08, 56.0], ["M9", 275.08, 58.0], ["M9", 275.08, 60.0], ["M9", 275.08, 62.0], ["M9", 275.08, 64.0], ["M9", 275.08, 66.0], ["M9", 275.08, 68.0], ["M9", 275.08, 132.0], ["M9", 275.08, 134.0], ["M9", 275.08, 136.0], ["M9", 275.08, 138.0], ["M9", 275.08, 140.0], ["M9", 275.08, 142.0], ["M9", 275.08, 144.0], ["M9", 275.08, 146.0], ["M9", 275.08, 148.0], ["M9", 275.08, 212.0], ["M9", 275.08, 214.0], ["M9", 275.08, 216.0], ["M9", 275.08, 218.0], ["M9", 275.08, 220.0], ["M9", 275.08, 222.0], ["M9", 275.08, 224.0], ["M9", 275.08, 226.0], ["M9", 275.08, 228.0], ["M9", 307.48, 12.0], ["M9", 307.48, 14.0], ["M9", 307.48, 16.0], ["M9", 307.48, 18.0], ["M9", 307.48, 20.0], ["M9", 307.48, 22.0], ["M9", 307.48, 24.0], ["M9", 307.48, 26.0], ["M9", 307.48, 28.0], ["M9", 307.48, 92.0], ["M9", 307.48, 94.0], ["M9", 307.48, 96.0], ["M9", 307.48, 98.0], ["M9", 307.48, 100.0], ["M9", 307.48, 102.0], ["M9", 307.48, 104.0], ["M9", 307.48, 106.0], ["M9", 307.48, 108.0], ["M9", 307.48, 172.0], ["M9", 307.48, 174.0], ["M9", 307.48, 176.0], ["M9", 307.48, 178.0], ["M9", 307.48, 180.0], ["M9", 307.48, 182.0], ["M9", 307.48, 184.0], ["M9", 307.48, 186.0], ["M9", 307.48, 188.0], ["M9", 350.68, 52.0], ["M9", 350.68, 54.0], ["M9", 350.68, 56.0], ["M9", 350.68, 58.0], ["M9", 350.68, 60.0], ["M9", 350.68, 62.0], ["M9", 350.68, 64.0], ["M9", 350.68, 66.0], ["M9", 350.68, 68.0], ["M9", 350.68, 132.0], ["M9", 350.68, 134.0], ["M9", 350.68, 136.0], ["M9", 350.68, 138.0], ["M9", 350.68, 140.0], ["M9", 350.68, 142.0], ["M9", 350.68, 144.0], ["M9", 350.68, 146.0], ["M9", 350.68, 148.0], ["M9", 350.68, 212.0], ["M9", 350.68, 214.0], ["M9", 350.68, 216.0], ["M9", 350.68, 218.0], ["M9", 350.68, 220.0], ["M9", 350.68, 222.0], ["M9", 350.68, 224.0], ["M9", 350.68, 226.0], ["M9", 350.68, 228.0], ["M9", 393.88, 12.0], ["M9", 393.88, 14.0], ["M9", 393.88, 16.0], ["M9", 393.88, 18.0], ["M9", 393.88, 20.0], ["M9", 393.88, 22.0], ["M9", 393.88, 24.0], ["M9", 393.88, 26.0], ["M9", 393.88, 28.0], ["M9", 393.88, 92.0], ["M9", 393.88, 94.0], ["M9", 393.88, 96.0], ["M9", 393.88, 98.0], ["M9", 393.88, 100.0], ["M9", 393.88, 102.0], ["M9", 393.88, 104.0], ["M9", 393.88, 106.0], ["M9", 393.88, 108.0], ["M9", 393.88, 172.0], ["M9", 393.88, 174.0], ["M9", 393.88, 176.0], ["M9", 393.88, 178.0], ["M9", 393.88, 180.0], ["M9", 393.88, 182.0], ["M9", 393.88, 184.0], ["M9", 393.88, 186.0], ["M9", 393.88, 188.0], ["M9", 447.88, 52.0], ["M9", 447.88, 54.0], ["M9", 447.88, 56.0], ["M9", 447.88, 58.0], ["M9", 447.88, 60.0], ["M9", 447.88, 62.0], ["M9", 447.88, 64.0], ["M9", 447.88, 66.0], ["M9", 447.88, 68.0], ["M9", 447.88, 132.0], ["M9", 447.88, 134.0], ["M9", 447.88, 136.0], ["M9", 447.88, 138.0], ["M9", 447.88, 140.0], ["M9", 447.88, 142.0], ["M9", 447.88, 144.0], ["M9", 447.88, 146.0], ["M9", 447.88, 148.0], ["M9", 447.88, 212.0], ["M9", 447.88, 214.0], ["M9", 447.88, 216.0], ["M9", 447.88, 218.0], ["M9", 447.88, 220.0], ["M9", 447.88, 222.0], ["M9", 447.88, 224.0], ["M9", 447.88, 226.0], ["M9", 447.88, 228.0], ["M9", 491.08, 12.0], ["M9", 491.08, 14.0], ["M9", 491.08, 16.0], ["M9", 491.08, 18.0], ["M9", 491.08, 20.0], ["M9", 491.08, 22.0], ["M9", 491.08, 24.0], ["M9", 491.08, 26.0], ["M9", 491.08, 28.0], ["M9", 491.08, 92.0], ["M9", 491.08, 94.0], ["M9", 491.08, 96.0], ["M9", 491.08, 98.0], ["M9", 491.08, 100.0], ["M9", 491.08, 102.0], ["M9", 491.08, 104.0], ["M9", 491.08, 106.0], ["M9", 491.08, 108.0], ["M9", 491.08, 172.0], ["M9", 491.08, 174.0], ["M9", 491.08, 176.0], ["M9", 491.08, 178.0], ["M9", 491.08, 180.0], ["M9", 491.08, 182.0], ["M9", 491.08, 184.0], ["M9", 491.08, 186.0], ["M9", 491.08, 188.0]]
+# 12 x 6 bumps, 16.0 um pads, columns 43.2 um apart on every 6 M9 straps, rows 40.0 um apart; feed points every 2.0 um along the strap under each pad
+sources.VDD = [["M9", 8.68, 12.0], ["M9", 8.68, 14.0], ["M9", 8.68, 16.0], ["M9", 8.68, 18.0], ["M9", 8.68, 20.0], ["M9", 8.68, 22.0], ["M9", 8.68, 24.0], ["M9", 8.68, 26.0], ["M9", 8.68, 28.0], ["M9", 8.68, 92.0], ["M9", 8.68, 94.0], ["M9", 8.68, 96.0], ["M9", 8.68, 98.0], ["M9", 8.68, 100.0], ["M9", 8.68, 102.0], ["M9", 8.68, 104.0], ["M9", 8.68, 106.0], ["M9", 8.68, 108.0], ["M9", 8.68, 172.0], ["M9", 8.68, 174.0], ["M9", 8.68, 176.0], ["M9", 8.68, 178.0], ["M9", 8.68, 180.0], ["M9", 8.68, 182.0], ["M9", 8.68, 184.0], ["M9", 8.68, 186.0], ["M9", 8.68, 188.0], ["M9", 51.88, 52.0], ["M9", 51.88, 54.0], ["M9", 51.88, 56.0], ["M9", 51.88, 58.0], ["M9", 51.88, 60.0], ["M9", 51.88, 62.0], ["M9", 51.88, 64.0], ["M9", 51.88, 66.0], ["M9", 51.88, 68.0], ["M9", 51.88, 132.0], ["M9", 51.88, 134.0], ["M9", 51.88, 136.0], ["M9", 51.88, 138.0], ["M9", 51.88, 140.0], ["M9", 51.88, 142.0], ["M9", 51.88, 144.0], ["M9", 51.88, 146.0], ["M9", 51.88, 148.0], ["M9", 51.88, 212.0], ["M9", 51.88, 214.0], ["M9", 51.88, 216.0], ["M9", 51.88, 218.0], ["M9", 51.88, 220.0], ["M9", 51.88, 222.0], ["M9", 51.88, 224.0], ["M9", 51.88, 226.0], ["M9", 51.88, 228.0], ["M9", 95.08, 12.0], ["M9", 95.08, 14.0], ["M9", 95.08, 16.0], ["M9", 95.08, 18.0], ["M9", 95.08, 20.0], ["M9", 95.08, 22.0], ["M9", 95.08, 24.0], ["M9", 95.08, 26.0], ["M9", 95.08, 28.0], ["M9", 95.08, 92.0], ["M9", 95.08, 94.0], ["M9", 95.08, 96.0], ["M9", 95.08, 98.0], ["M9", 95.08, 100.0], ["M9", 95.08, 102.0], ["M9", 95.08, 104.0], ["M9", 95.08, 106.0], ["M9", 95.08, 108.0], ["M9", 95.08, 172.0], ["M9", 95.08, 174.0], ["M9", 95.08, 176.0], ["M9", 95.08, 178.0], ["M9", 95.08, 180.0], ["M9", 95.08, 182.0], ["M9", 95.08, 184.0], ["M9", 95.08, 186.0], ["M9", 95.08, 188.0], ["M9", 138.28, 52.0], ["M9", 138.28, 54.0], ["M9", 138.28, 56.0], ["M9", 138.28, 58.0], ["M9", 138.28, 60.0], ["M9", 138.28, 62.0], ["M9", 138.28, 64.0], ["M9", 138.28, 66.0], ["M9", 138.28, 68.0], ["M9", 138.28, 132.0], ["M9", 138.28, 134.0], ["M9", 138.28, 136.0], ["M9", 138.28, 138.0], ["M9", 138.28, 140.0], ["M9", 138.28, 142.0], ["M9", 138.28, 144.0], ["M9", 138.28, 146.0], ["M9", 138.28, 148.0], ["M9", 138.28, 212.0], ["M9", 138.28, 214.0], ["M9", 138.28, 216.0], ["M9", 138.28, 218.0], ["M9", 138.28, 220.0], ["M9", 138.28, 222.0], ["M9", 138.28, 224.0], ["M9", 138.28, 226.0], ["M9", 138.28, 228.0], ["M9", 181.48, 12.0], ["M9", 181.48, 14.0], ["M9", 181.48, 16.0], ["M9", 181.48, 18.0], ["M9", 181.48, 20.0], ["M9", 181.48, 22.0], ["M9", 181.48, 24.0], ["M9", 181.48, 26.0], ["M9", 181.48, 28.0], ["M9", 181.48, 92.0], ["M9", 181.48, 94.0], ["M9", 181.48, 96.0], ["M9", 181.48, 98.0], ["M9", 181.48, 100.0], ["M9", 181.48, 102.0], ["M9", 181.48, 104.0], ["M9", 181.48, 106.0], ["M9", 181.48, 108.0], ["M9", 181.48, 172.0], ["M9", 181.48, 174.0], ["M9", 181.48, 176.0], ["M9", 181.48, 178.0], ["M9", 181.48, 180.0], ["M9", 181.48, 182.0], ["M9", 181.48, 184.0], ["M9", 181.48, 186.0], ["M9", 181.48, 188.0], ["M9", 224.68, 52.0], ["M9", 224.68, 54.0], ["M9", 224.68, 56.0], ["M9", 224.68, 58.0], ["M9", 224.68, 60.0], ["M9", 224.68, 62.0], ["M9", 224.68, 64.0], ["M9", 224.68, 66.0], ["M9", 224.68, 68.0], ["M9", 224.68, 132.0], ["M9", 224.68, 134.0], ["M9", 224.68, 136.0], ["M9", 224.68, 138.0], ["M9", 224.68, 140.0], ["M9", 224.68, 142.0], ["M9", 224.68, 144.0], ["M9", 224.68, 146.0], ["M9", 224.68, 148.0], ["M9", 224.68, 212.0], ["M9", 224.68, 214.0], ["M9", 224.68, 216.0], ["M9", 224.68, 218.0], ["M9", 224.68, 220.0], ["M9", 224.68, 222.0], ["M9", 224.68, 224.0], ["M9", 224.68, 226.0], ["M9", 224.68, 228.0], ["M9", 267.88, 12.0], ["M9", 267.88, 14.0], ["M9", 267.88, 16.0], ["M9", 267.88, 18.0], ["M9", 267.88, 20.0], ["M9", 267.88, 22.0], ["M9", 267.88, 24.0], ["M9", 267.88, 26.0], ["M9", 267.88, 28.0], ["M9", 267.88, 92.0], ["M9", 267.88, 94.0], ["M9", 267.88, 96.0], ["M9", 267.88, 98.0], ["M9", 267.88, 100.0], ["M9", 267.88, 102.0], ["M9", 267.88, 104.0], ["M9", 267.88, 106.0], ["M9", 267.88, 108.0], ["M9", 267.88, 172.0], ["M9", 267.88, 174.0], ["M9", 267.88, 176.0], ["M9", 267.88, 178.0], ["M9", 267.88, 180.0], ["M9", 267.88, 182.0], ["M9", 267.88, 184.0], ["M9", 267.88, 186.0], ["M9", 267.88, 188.0], ["M9", 311.08, 52.0], ["M9", 311.08, 54.0], ["M9", 311.08, 56.0], ["M9", 311.08, 58.0], ["M9", 311.08, 60.0], ["M9", 311.08, 62.0], ["M9", 311.08, 64.0], ["M9", 311.08, 66.0], ["M9", 311.08, 68.0], ["M9", 311.08, 132.0], ["M9", 311.08, 134.0], ["M9", 311.08, 136.0], ["M9", 311.08, 138.0], ["M9", 311.08, 140.0], ["M9", 311.08, 142.0], ["M9", 311.08, 144.0], ["M9", 311.08, 146.0], ["M9", 311.08, 148.0], ["M9", 311.08, 212.0], ["M9", 311.08, 214.0], ["M9", 311.08, 216.0], ["M9", 311.08, 218.0], ["M9", 311.08, 220.0], ["M9", 311.08, 222.0], ["M9", 311.08, 224.0], ["M9", 311.08, 226.0], ["M9", 311.08, 228.0], ["M9", 354.28, 12.0], ["M9", 354.28, 14.0], ["M9", 354.28, 16.0], ["M9", 354.28, 18.0], ["M9", 354.28, 20.0], ["M9", 354.28, 22.0], ["M9", 354.28, 24.0], ["M9", 354.28, 26.0], ["M9", 354.28, 28.0], ["M9", 354.28, 92.0], ["M9", 354.28, 94.0], ["M9", 354.28, 96.0], ["M9", 354.28, 98.0], ["M9", 354.28, 100.0], ["M9", 354.28, 102.0], ["M9", 354.28, 104.0], ["M9", 354.28, 106.0], ["M9", 354.28, 108.0], ["M9", 354.28, 172.0], ["M9", 354.28, 174.0], ["M9", 354.28, 176.0], ["M9", 354.28, 178.0], ["M9", 354.28, 180.0], ["M9", 354.28, 182.0], ["M9", 354.28, 184.0], ["M9", 354.28, 186.0], ["M9", 354.28, 188.0], ["M9", 397.48, 52.0], ["M9", 397.48, 54.0], ["M9", 397.48, 56.0], ["M9", 397.48, 58.0], ["M9", 397.48, 60.0], ["M9", 397.48, 62.0], ["M9", 397.48, 64.0], ["M9", 397.48, 66.0], ["M9", 397.48, 68.0], ["M9", 397.48, 132.0], ["M9", 397.48, 134.0], ["M9", 397.48, 136.0], ["M9", 397.48, 138.0], ["M9", 397.48, 140.0], ["M9", 397.48, 142.0], ["M9", 397.48, 144.0], ["M9", 397.48, 146.0], ["M9", 397.48, 148.0], ["M9", 397.48, 212.0], ["M9", 397.48, 214.0], ["M9", 397.48, 216.0], ["M9", 397.48, 218.0], ["M9", 397.48, 220.0], ["M9", 397.48, 222.0], ["M9", 397.48, 224.0], ["M9", 397.48, 226.0], ["M9", 397.48, 228.0], ["M9", 440.68, 12.0], ["M9", 440.68, 14.0], ["M9", 440.68, 16.0], ["M9", 440.68, 18.0], ["M9", 440.68, 20.0], ["M9", 440.68, 22.0], ["M9", 440.68, 24.0], ["M9", 440.68, 26.0], ["M9", 440.68, 28.0], ["M9", 440.68, 92.0], ["M9", 440.68, 94.0], ["M9", 440.68, 96.0], ["M9", 440.68, 98.0], ["M9", 440.68, 100.0], ["M9", 440.68, 102.0], ["M9", 440.68, 104.0], ["M9", 440.68, 106.0], ["M9", 440.68, 108.0], ["M9", 440.68, 172.0], ["M9", 440.68, 174.0], ["M9", 440.68, 176.0], ["M9", 440.68, 178.0], ["M9", 440.68, 180.0], ["M9", 440.68, 182.0], ["M9", 440.68, 184.0], ["M9", 440.68, 186.0], ["M9", 440.68, 188.0], ["M9", 483.88, 52.0], ["M9", 483.88, 54.0], ["M9", 483.88, 56.0], ["M9", 483.88, 58.0], ["M9", 483.88, 60.0], ["M9", 483.88, 62.0], ["M9", 483.88, 64.0], ["M9", 483.88, 66.0], ["M9", 483.88, 68.0], ["M9", 483.88, 132.0], ["M9", 483.88, 134.0], ["M9", 483.88, 136.0], ["M9", 483.88, 138.0], ["M9", 483.88, 140.0], ["M9", 483.88, 142.0], ["M9", 483.88, 144.0], ["M9", 483.88, 146.0], ["M9", 483.88, 148.0], ["M9", 483.88, 212.0], ["M9", 483.88, 214.0], ["M9", 483.88, 216.0], ["M9", 483.88, 218.0], ["M9", 483.88, 220.0], ["M9", 483.88, 222.0], ["M9", 483.88, 224.0], ["M9", 483.88, 226.0], ["M9", 483.88, 228.0]]
+sources.VSS = [["M9", 5.08, 52.0], ["M9", 5.08, 54.0], ["M9", 5.08, 56.0], ["M9", 5.08, 58.0], ["M9", 5.08, 60.0], ["M9", 5.08, 62.0], ["M9", 5.08, 64.0], ["M9", 5.08, 66.0], ["M9", 5.08, 68.0], ["M9", 5.08, 132.0], ["M9", 5.08, 134.0], ["M9", 5.08, 136.0], ["M9", 5.08, 138.0], ["M9", 5.08, 140.0], ["M9", 5.08, 142.0], ["M9", 5.08, 144.0], ["M9", 5.08, 146.0], ["M9", 5.08, 148.0], ["M9", 5.08, 212.0], ["M9", 5.08, 214.0], ["M9", 5.08, 216.0], ["M9", 5.08, 218.0], ["M9", 5.08, 220.0], ["M9", 5.08, 222.0], ["M9", 5.08, 224.0], ["M9", 5.08, 226.0], ["M9", 5.08, 228.0], ["M9", 55.48, 12.0], ["M9", 55.48, 14.0], ["M9", 55.48, 16.0], ["M9", 55.48, 18.0], ["M9", 55.48, 20.0], ["M9", 55.48, 22.0], ["M9", 55.48, 24.0], ["M9", 55.48, 26.0], ["M9", 55.48, 28.0], ["M9", 55.48, 92.0], ["M9", 55.48, 94.0], ["M9", 55.48, 96.0], ["M9", 55.48, 98.0], ["M9", 55.48, 100.0], ["M9", 55.48, 102.0], ["M9", 55.48, 104.0], ["M9", 55.48, 106.0], ["M9", 55.48, 108.0], ["M9", 55.48, 172.0], ["M9", 55.48, 174.0], ["M9", 55.48, 176.0], ["M9", 55.48, 178.0], ["M9", 55.48, 180.0], ["M9", 55.48, 182.0], ["M9", 55.48, 184.0], ["M9", 55.48, 186.0], ["M9", 55.48, 188.0], ["M9", 91.48, 52.0], ["M9", 91.48, 54.0], ["M9", 91.48, 56.0], ["M9", 91.48, 58.0], ["M9", 91.48, 60.0], ["M9", 91.48, 62.0], ["M9", 91.48, 64.0], ["M9", 91.48, 66.0], ["M9", 91.48, 68.0], ["M9", 91.48, 132.0], ["M9", 91.48, 134.0], ["M9", 91.48, 136.0], ["M9", 91.48, 138.0], ["M9", 91.48, 140.0], ["M9", 91.48, 142.0], ["M9", 91.48, 144.0], ["M9", 91.48, 146.0], ["M9", 91.48, 148.0], ["M9", 91.48, 212.0], ["M9", 91.48, 214.0], ["M9", 91.48, 216.0], ["M9", 91.48, 218.0], ["M9", 91.48, 220.0], ["M9", 91.48, 222.0], ["M9", 91.48, 224.0], ["M9", 91.48, 226.0], ["M9", 91.48, 228.0], ["M9", 134.68, 12.0], ["M9", 134.68, 14.0], ["M9", 134.68, 16.0], ["M9", 134.68, 18.0], ["M9", 134.68, 20.0], ["M9", 134.68, 22.0], ["M9", 134.68, 24.0], ["M9", 134.68, 26.0], ["M9", 134.68, 28.0], ["M9", 134.68, 92.0], ["M9", 134.68, 94.0], ["M9", 134.68, 96.0], ["M9", 134.68, 98.0], ["M9", 134.68, 100.0], ["M9", 134.68, 102.0], ["M9", 134.68, 104.0], ["M9", 134.68, 106.0], ["M9", 134.68, 108.0], ["M9", 134.68, 172.0], ["M9", 134.68, 174.0], ["M9", 134.68, 176.0], ["M9", 134.68, 178.0], ["M9", 134.68, 180.0], ["M9", 134.68, 182.0], ["M9", 134.68, 184.0], ["M9", 134.68, 186.0], ["M9", 134.68, 188.0], ["M9", 177.88, 52.0], ["M9", 177.88, 54.0], ["M9", 177.88, 56.0], ["M9", 177.88, 58.0], ["M9", 177.88, 60.0], ["M9", 177.88, 62.0], ["M9", 177.88, 64.0], ["M9", 177.88, 66.0], ["M9", 177.88, 68.0], ["M9", 177.88, 132.0], ["M9", 177.88, 134.0], ["M9", 177.88, 136.0], ["M9", 177.88, 138.0], ["M9", 177.88, 140.0], ["M9", 177.88, 142.0], ["M9", 177.88, 144.0], ["M9", 177.88, 146.0], ["M9", 177.88, 148.0], ["M9", 177.88, 212.0], ["M9", 177.88, 214.0], ["M9", 177.88, 216.0], ["M9", 177.88, 218.0], ["M9", 177.88, 220.0], ["M9", 177.88, 222.0], ["M9", 177.88, 224.0], ["M9", 177.88, 226.0], ["M9", 177.88, 228.0], ["M9", 221.08, 12.0], ["M9", 221.08, 14.0], ["M9", 221.08, 16.0], ["M9", 221.08, 18.0], ["M9", 221.08, 20.0], ["M9", 221.08, 22.0], ["M9", 221.08, 24.0], ["M9", 221.08, 26.0], ["M9", 221.08, 28.0], ["M9", 221.08, 92.0], ["M9", 221.08, 94.0], ["M9", 221.08, 96.0], ["M9", 221.08, 98.0], ["M9", 221.08, 100.0], ["M9", 221.08, 102.0], ["M9", 221.08, 104.0], ["M9", 221.08, 106.0], ["M9", 221.08, 108.0], ["M9", 221.08, 172.0], ["M9", 221.08, 174.0], ["M9", 221.08, 176.0], ["M9", 221.08, 178.0], ["M9", 221.08, 180.0], ["M9", 221.08, 182.0], ["M9", 221.08, 184.0], ["M9", 221.08, 186.0], ["M9", 221.08, 188.0], ["M9", 264.28, 52.0], ["M9", 264.28, 54.0], ["M9", 264.28, 56.0], ["M9", 264.28, 58.0], ["M9", 264.28, 60.0], ["M9", 264.28, 62.0], ["M9", 264.28, 64.0], ["M9", 264.28, 66.0], ["M9", 264.28, 68.0], ["M9", 264.28, 132.0], ["M9", 264.28, 134.0], ["M9", 264.28, 136.0], ["M9", 264.28, 138.0], ["M9", 264.28, 140.0], ["M9", 264.28, 142.0], ["M9", 264.28, 144.0], ["M9", 264.28, 146.0], ["M9", 264.28, 148.0], ["M9", 264.28, 212.0], ["M9", 264.28, 214.0], ["M9", 264.28, 216.0], ["M9", 264.28, 218.0], ["M9", 264.28, 220.0], ["M9", 264.28, 222.0], ["M9", 264.28, 224.0], ["M9", 264.28, 226.0], ["M9", 264.28, 228.0], ["M9", 307.48, 12.0], ["M9", 307.48, 14.0], ["M9", 307.48, 16.0], ["M9", 307.48, 18.0], ["M9", 307.48, 20.0], ["M9", 307.48, 22.0], ["M9", 307.48, 24.0], ["M9", 307.48, 26.0], ["M9", 307.48, 28.0], ["M9", 307.48, 92.0], ["M9", 307.48, 94.0], ["M9", 307.48, 96.0], ["M9", 307.48, 98.0], ["M9", 307.48, 100.0], ["M9", 307.48, 102.0], ["M9", 307.48, 104.0], ["M9", 307.48, 106.0], ["M9", 307.48, 108.0], ["M9", 307.48, 172.0], ["M9", 307.48, 174.0], ["M9", 307.48, 176.0], ["M9", 307.48, 178.0], ["M9", 307.48, 180.0], ["M9", 307.48, 182.0], ["M9", 307.48, 184.0], ["M9", 307.48, 186.0], ["M9", 307.48, 188.0], ["M9", 350.68, 52.0], ["M9", 350.68, 54.0], ["M9", 350.68, 56.0], ["M9", 350.68, 58.0], ["M9", 350.68, 60.0], ["M9", 350.68, 62.0], ["M9", 350.68, 64.0], ["M9", 350.68, 66.0], ["M9", 350.68, 68.0], ["M9", 350.68, 132.0], ["M9", 350.68, 134.0], ["M9", 350.68, 136.0], ["M9", 350.68, 138.0], ["M9", 350.68, 140.0], ["M9", 350.68, 142.0], ["M9", 350.68, 144.0], ["M9", 350.68, 146.0], ["M9", 350.68, 148.0], ["M9", 350.68, 212.0], ["M9", 350.68, 214.0], ["M9", 350.68, 216.0], ["M9", 350.68, 218.0], ["M9", 350.68, 220.0], ["M9", 350.68, 222.0], ["M9", 350.68, 224.0], ["M9", 350.68, 226.0], ["M9", 350.68, 228.0], ["M9", 401.08, 12.0], ["M9", 401.08, 14.0], ["M9", 401.08, 16.0], ["M9", 401.08, 18.0], ["M9", 401.08, 20.0], ["M9", 401.08, 22.0], ["M9", 401.08, 24.0], ["M9", 401.08, 26.0], ["M9", 401.08, 28.0], ["M9", 401.08, 92.0], ["M9", 401.08, 94.0], ["M9", 401.08, 96.0], ["M9", 401.08, 98.0], ["M9", 401.08, 100.0], ["M9", 401.08, 102.0], ["M9", 401.08, 104.0], ["M9", 401.08, 106.0], ["M9", 401.08, 108.0], ["M9", 401.08, 172.0], ["M9", 401.08, 174.0], ["M9", 401.08, 176.0], ["M9", 401.08, 178.0], ["M9", 401.08, 180.0], ["M9", 401.08, 182.0], ["M9", 401.08, 184.0], ["M9", 401.08, 186.0], ["M9", 401.08, 188.0], ["M9", 444.28, 52.0], ["M9", 444.28, 54.0], ["M9", 444.28, 56.0], ["M9", 444.28, 58.0], ["M9", 444.28, 60.0], ["M9", 444.28, 62.0], ["M9", 444.28, 64.0], ["M9", 444.28, 66.0], ["M9", 444.28, 68.0], ["M9", 444.28, 132.0], ["M9", 444.28, 134.0], ["M9", 444.28, 136.0], ["M9", 444.28, 138.0], ["M9", 444.28, 140.0], ["M9", 444.28, 142.0], ["M9", 444.28, 144.0], ["M9", 444.28, 146.0], ["M9", 444.28, 148.0], ["M9", 444.28, 212.0], ["M9", 444.28, 214.0], ["M9", 444.28, 216.0], ["M9", 444.28, 218.0], ["M9", 444.28, 220.0], ["M9", 444.28, 222.0], ["M9", 444.28, 224.0], ["M9", 444.28, 226.0], ["M9", 444.28, 228.0], ["M9", 480.28, 12.0], ["M9", 480.28, 14.0], ["M9", 480.28, 16.0], ["M9", 480.28, 18.0], ["M9", 480.28, 20.0], ["M9", 480.28, 22.0], ["M9", 480.28, 24.0], ["M9", 480.28, 26.0], ["M9", 480.28, 28.0], ["M9", 480.28, 92.0], ["M9", 480.28, 94.0], ["M9", 480.28, 96.0], ["M9", 480.28, 98.0], ["M9", 480.28, 100.0], ["M9", 480.28, 102.0], ["M9", 480.28, 104.0], ["M9", 480.28, 106.0], ["M9", 480.28, 108.0], ["M9", 480.28, 172.0], ["M9", 480.28, 174.0], ["M9", 480.28, 176.0], ["M9", 480.28, 178.0], ["M9", 480.28, 180.0], ["M9", 480.28, 182.0], ["M9", 480.28, 184.0], ["M9", 480.28, 186.0], ["M9", 480.28, 188.0]]
 
 [[allow]]
 what = "unread_input"

@@ -99,8 +99,8 @@ export SCAN_FIRST_BIT = 32
 export SCAN_ASYNC_PORTS = core_rst_n
 
 # power mesh
-export TOP_M8_PITCH = 10.8
-export TOP_M8_WIDTH = 2.0
-export TOP_M9_PITCH = 10.8
+export TOP_M8_PITCH = 5.4
+export TOP_M8_WIDTH = 1.6
+export TOP_M9_PITCH = 7.2
 export TOP_M9_WIDTH = 2.0
 export TOP_STACK_ROWS = 5

@@ -28,6 +28,27 @@ DRC markers went into signoff/pending after it ran. signoff/pending lists
 each miss with its figure, runs/014 gives the causes, and the section Open
 below says what is left.
 
+## Status at this commit
+
+The layouts of this commit's flow differ from those of the tables below
+(build of c2d68de). Whole sign-off runs of the build of this commit's flow
+(commit cfee030 with the top's mesh of runs/015):
+
+- Partition: every check passes except `record` (cell area 8,016 um2 against
+  the recorded 8,242 um2, from the smaller clock tree); setup +5.8 ps at
+  func SS, hold +9.6 ps at FF, IR drop passes, the port buffer of
+  `ru_axis_tlast` is in and its pending row is gone.
+- Top, with M8 and M9 2.0 um at 10.8 um: setup +9.5 ps and hold +9.5 ps, DRC,
+  slew, LVS, routing and gate-level simulation pass. Open: `ir` (see
+  signoff/pending, a `tool:` row), `levels` and `record`.
+- Own checks: equivalence passes at both levels (clock gate copies merged
+  back after a structural check), flat timing passes the feedthroughs, and
+  the port-register window is the specification's 35.7 ps.
+- The mesh of this commit (M8 1.6 um at 5.4 um, M9 2.0 um at 7.2 um) reads
+  1.88% on VDD and 1.90% on VSS in the own IR check of the top's own cells
+  with the partitions drawing through their via stacks; its whole sign-off
+  run and `make signoff` from a clean checkout have not been run.
+
 ## RTL freeze
 
 The RTL is frozen as rtl/ stands at commit ff668ad. After freeze an RTL change
