@@ -312,7 +312,7 @@ check-fail:
 	@$(call expect_fail,$(PYTHON) scripts/check_withdrawn.py $(FAIL_CASES),withdrawn.v names fakeram_256x128,check_withdrawn)
 	@$(call expect_fail,$(PYTHON) scripts/check_vt.py $(FAIL_CASES)/slvt_heavy.def,FAIL. SLVT 60.0%,check_vt)
 	@$(call expect_fail,$(PYTHON) scripts/check_floorplan.py --level $(RU) --def $(FAIL_CASES)/floorplan_bad.def \
-	  --config $(FAIL_CASES)/floorplan.mk $(foreach f,$(CELL_LEFS) $(MACRO_LEF),--lef $(f)) --top-layer M5 --top-supply-layer M5,FAIL. 13 checks. 3 failed,check_floorplan)
+	  --config $(FAIL_CASES)/floorplan.mk $(foreach f,$(CELL_LEFS) $(MACRO_LEF),--lef $(f)) --top-layer M5 --top-supply-layer M5,FAIL. 13 checks. 4 failed,check_floorplan)
 	@$(call expect_fail,$(PYTHON) flow/scripts/set_feeds.py --check --feeds $(FAIL_CASES)/feeds.toml \
 	  --config $(FAIL_CASES)/feeds_stale.toml,lists other feed points,set_feeds)
 	@echo "check-fail: every check failed on its bad input, as expected"

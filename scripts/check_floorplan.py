@@ -108,8 +108,11 @@ def box_of(design, sizes, name):
     width, height = sizes[master]
     if place[2] in ("E", "W", "FE", "FW"):
         width, height = height, width
-    x, y = place[0] / dbu, place[1] / dbu
-    return (x, y, x + width, y + height)
+    # in database units, so that abutting boxes (the macro pairs) touch
+    # exactly rather than overlap by a rounding error
+    x, y = place[0], place[1]
+    right, top = x + round(width * dbu), y + round(height * dbu)
+    return (x / dbu, y / dbu, right / dbu, top / dbu)
 
 
 def overlaps(a, b):

@@ -11,7 +11,7 @@ COMPONENTS 13 ;
     - u_bank3 fakeram_256x64 + FIXED ( 1080 137616 ) N ;
     - u_bank4 fakeram_256x64 + FIXED ( 98408 11616 ) N ;
     - u_bank5 fakeram_256x64 + FIXED ( 98408 53616 ) N ;
-    - u_bank6 fakeram_256x64 + FIXED ( 98408 95616 ) N ;
+    - u_bank6 fakeram_256x64 + FIXED ( 98408 95615 ) N ;
     - u_bank7 fakeram_256x64 + FIXED ( 98408 137616 ) N ;
     - u_flop0 SDFHx1_ASAP7_75t_L + PLACED ( 50004 100170 ) N ;
     - u_flop1 SDFHx1_ASAP7_75t_L + PLACED ( 52002 100170 ) N ;
