@@ -54,40 +54,9 @@ if { $unannotated } {
 set sdc [input_file [setting SDC]]
 read_sdc $sdc
 
-# Port-to-port paths, such as tready behind tlast in each partition, are
-# timed before the tree is built. Both budgets of such a path count from the
-# same mean arrival, which cancels, so here both count from the clock's edge.
-# Once the tree is built they count from a reference register. The router's
-# timer takes its latency late at one end and early at the other and, unlike
-# sign-off's timer, gives no reconvergence credit for it.
-set feedthroughs {}
-set feedthrough_slack {setup {} hold {}}
-foreach side {setup hold} path {max min} {
-  foreach end [find_timing_paths -from [all_inputs -no_clocks] -to [all_outputs] -path_delay $path \
-                 -group_path_count 10000 -endpoint_path_count 10000 -unique_paths_to_endpoint] {
-    set launch [$end startpoint_clock]
-    set capture [$end target_clk]
-    if { $launch eq "NULL" || $capture eq "NULL" || [get_name $launch] ne [get_name $capture] } { continue }
-    set start [get_full_name [$end startpoint]]
-    set output [get_full_name [$end endpoint]]
-    set slack [sta::time_sta_ui [$end slack]]
-    if { [lsearch -exact $feedthroughs [list $start $output]] < 0 } {
-      lappend feedthroughs [list $start $output]
-    }
-    if { ![dict exists $feedthrough_slack $side $output] || $slack < [dict get $feedthrough_slack $side $output] } {
-      dict set feedthrough_slack $side $output $slack
-    }
-  }
-}
-if { [llength $feedthroughs] } {
-  set starts [get_ports [lsort -unique [lmap pair $feedthroughs { lindex $pair 0 }]]]
-  set ends [get_ports [lsort -unique [lmap pair $feedthroughs { lindex $pair 1 }]]]
-  puts "port-to-port paths, both budgets from the clock's edge"
-  foreach path {max min} {
-    report_checks -from $starts -to $ends -path_delay $path -group_path_count 10 -format end
-    report_checks -from $starts -to $ends -path_delay $path -fields {slew cap fanout} -digits 1
-  }
-}
+# port-to-port paths, from the clock's edge
+source [file join [file dirname [info script]] feedthroughs.tcl]
+set feed [time_feedthroughs]
 
 # Ideal clocks until the tree is built. Once it is, the port budgets count
 # from the registers' mean arrival, which the constraints find only with the
@@ -101,29 +70,18 @@ if { [info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) eq "1" } {
 }
 
 # the port-to-port paths are timed above
-foreach pair $feedthroughs {
-  set_false_path -from [get_ports [lindex $pair 0]] -to [get_ports [lindex $pair 1]]
-}
+cut_feedthroughs $feed
 
 # worst and total slack in ps over both models, and the endpoints that miss
 foreach side {setup hold} path {max min} {
   set worst [sta::worst_slack_cmd $path]
-  if { $worst > 1e20 && ![dict size [dict get $feedthrough_slack $side]] } {
+  if { $worst > 1e20 && ![dict size [dict get $feed slack $side]] } {
     error "flat_timing: no $side path is timed in $mode at $corner"
   }
   set worst [sta::time_sta_ui $worst]
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd $path]]
   set failing [sta::endpoint_violation_count $path]
-  dict for {output slack} [dict get $feedthrough_slack $side] {
-    set other 0.0
-    foreach end [find_timing_paths -to [get_ports $output] -path_delay $path -endpoint_path_count 1] {
-      set other [expr {min([sta::time_sta_ui [$end slack]], 0.0)}]
-    }
-    set both [expr {min($other, $slack, 0.0)}]
-    set total [expr {$total + $both - $other}]
-    incr failing [expr {($both < 0) - ($other < 0)}]
-    set worst [expr {min($worst, $slack)}]
-  }
+  lassign [fold_feedthroughs $feed $side $path $worst $total $failing] worst total failing
   puts [format "flat_timing %s %s %s %.1f %.1f %d" $mode $corner $side $worst $total $failing]
   report_checks -path_delay $path -group_path_count 10 -format end
   report_checks -path_delay $path -fields {slew cap fanout} -digits 1
