@@ -138,9 +138,12 @@ own-skew-top:
 # Equivalence of each level's netlist with its RTL, scan held off. The
 # layout splits clock gates into copies, which the checker cannot pair with
 # the RTL's one gate, so each copy is first merged back into its original,
-# once it is shown to take the same clock, enable and test enable.
+# once it is shown to take the same clock, enable and test enable. Where
+# repair rebuilt a copy's enable, the two enables' cones are compared for
+# every value of the nets where they meet.
 EQUIV_LIBS = $(SLOW_LIBS) $(MACRO_LIB)
-own_equiv = mkdir -p $(OWN) && $(PYTHON) scripts/merge_gate_copies.py build/$(1)/$(OWN_STAGE).v $(OWN)/$(1)_merged.v && \
+own_equiv = mkdir -p $(OWN) && $(PYTHON) scripts/merge_gate_copies.py build/$(1)/$(OWN_STAGE).v $(OWN)/$(1)_merged.v \
+  $(foreach lib,$(SLOW_LIBS),--lib $(lib)) && \
   bash tools/equiv.sh --top $(1) --netlist $(OWN)/$(1)_merged.v --out $(OWN)/equiv_$(1) \
   --label $(OWN_STAGE) --threads $(OWN_THREADS) $(foreach lib,$(EQUIV_LIBS),--lib $(lib))
 own-equiv-ru:
@@ -221,4 +224,6 @@ own-fail:
 	  -- $(OWN_CASES)/equiv_bad.sv,FAIL. not equivalent,equivalence)
 	@$(call own_expect_fail,$(PYTHON) scripts/merge_gate_copies.py $(OWN_CASES)/gate_copy_bad.v $(OWN)/cases/gate_copy_bad.v,\
 	  pin ENA comes from,merge_gate_copies)
+	@$(call own_expect_fail,$(PYTHON) scripts/merge_gate_copies.py $(OWN_CASES)/gate_copy_function_bad.v \
+	  $(OWN)/cases/gate_copy_function_bad.v $(foreach lib,$(SLOW_LIBS),--lib $(lib)),pin ENA comes from,merge_gate_copies)
 	@echo "own-fail: every own check failed on its bad input, as expected"
