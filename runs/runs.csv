@@ -40,3 +40,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 015-closure srsf_ru,final,5.7,0.0,10.0,,0,
 015-closure srsf_top cfee030,final,5.9,0.0,10.0,10,0,
 015-closure srsf_top mesh-5.4,final,2.3,0.0,9.9,242,,
+016-signoff srsf_ru,final,5.8,0.0,9.6,,0,8016
+016-signoff srsf_top route,route,-21.0,-39.0,14.9,476,,
+016-signoff srsf_top,final,2.5,0.0,9.7,476,0,10499

@@ -14,114 +14,79 @@ sections of the RUs that serve detected UEs. The design uses 40
 The picture is the routed top (four partitions in a row on the south edge,
 the band with the base-sequence and egress-buffer macros on the north, the
 pass-through stages in the first and third channels), drawn by
-`flow/scripts/picture.tcl` from the final DEF of the build of c2d68de.
+`flow/scripts/picture.tcl` from the final DEF of the build of 8efc604.
 
-**Not signed off.** Both levels are routed to GDS, and each has had a whole
-sign-off run in both modes at every corner, from the build of c2d68de. The
-RTL is frozen (see below). The partition's run is open only on the missing
-port buffer of `ru_axis_tlast`; all its timing, power, IR, DRC and LVS
-checks pass. The top's run misses static IR drop (8.3% against the top's 2%
-share), the M6 width rule in DRC, setup at `func` SS (-49.1 ps on 57 ends)
-and slew on seven pins of detoured nets, and the partition's open item keeps
-it open too. Its verdict was FAIL, because the rows for the IR drop and the
-DRC markers went into signoff/pending after it ran. signoff/pending lists
-each miss with its figure, runs/014 gives the causes, and the section Open
-below says what is left.
-
-## Status at this commit
-
-The layouts of this commit's flow differ from those of the tables below
-(build of c2d68de). Whole sign-off runs of the build of this commit's flow
-(commit cfee030 with the top's mesh of runs/015):
-
-- Partition: every check passes except `record` (cell area 8,016 um2 against
-  the recorded 8,242 um2, from the smaller clock tree); setup +5.8 ps at
-  func SS, hold +9.6 ps at FF, IR drop passes, the port buffer of
-  `ru_axis_tlast` is in and its pending row is gone.
-- Top, with M8 and M9 2.0 um at 10.8 um: setup +9.5 ps and hold +9.5 ps, DRC,
-  slew, LVS, routing and gate-level simulation pass. Open: `ir` (see
-  signoff/pending, a `tool:` row), `levels` and `record`.
-- Own checks: equivalence passes at both levels (clock gate copies merged
-  back after a structural check), flat timing passes the feedthroughs, and
-  the port-register window is the specification's 35.7 ps.
-- The mesh of this commit (M8 1.6 um at 5.4 um, M9 2.0 um at 7.2 um) reads
-  1.88% on VDD and 1.90% on VSS in the own IR check of the top's own cells
-  with the partitions drawing through their via stacks; its whole sign-off
-  run and `make signoff` from a clean checkout have not been run.
+**Not signed off.** The partition `srsf_ru` is signed off: its whole run
+gives SIGNOFF PASS. The top `srsf_top` passes every check of its whole run
+except static IR drop, which stays open under a `tool:` row in
+signoff/pending: the sign-off command draws each partition's 80 mW at one
+node at the partition's centre and reads 3.46% on VDD and 3.78% on VSS there,
+against the top's 2.0% share, while the partition draws its power through
+1,820 via stacks on each rail. The project's own IR check, which draws it
+through those stacks, reads the top's own cells at 1.82% and 1.86% (`make
+own-ir-top`). Every own check passes on the same build. The top's verdict
+in that run was FAIL, on `levels` alone, because its pending row had
+nothing left under it; the row is removed. Figures and run: build of the
+flow of commit 8efc604 with `THREADS=8`, whole sign-off runs recorded in
+runs/016, runs/signoff/ and runs/signoff.csv.
 
 ## RTL freeze
 
 The RTL is frozen as rtl/ stands at commit ff668ad. After freeze an RTL change
-needs a reason from a report, a review or a failing test. The first full pass
-through routing and sign-off called for none: its one functional failure, an
-assertion in the top's netlist simulation from random starts, came from the
-bench judging the design before its reset had acted, and was mended in the
-bench.
+needs a reason from a report, a review or a failing test. None was called
+for: closure came from the clock tree, the floorplan, the power grid and the
+ECO stage.
 
 | level | cells at synthesis | flops | macros | outline (um) | utilization, routed |
 |---|---|---|---|---|---|
-| partition `srsf_ru`, LANES 8 | 51,303 | 6,108 | 8 `fakeram_256x64` | 113.886 x 191.16 | 53.2% beside the macros, 65.6% of the core |
-| top `srsf_top` | 43,641 | 14,992 | 8 `fakeram_256x64`, 4 `srsf_ru` | 504.414 x 252.207 | 32.8% beside the macros and partitions, 82.4% with them |
-| whole design | 248,853 | 39,424 | 40 `fakeram_256x64` | | |
+| partition `srsf_ru`, LANES 8 | 51,295 | 6,108 | 8 `fakeram_256x64` | 113.886 x 191.16 | 51.7% beside the macros, 64.9% of the core |
+| top `srsf_top` | 45,536 | 14,992 | 8 `fakeram_256x64`, 4 `srsf_ru` | 504.414 x 252.207 | 31.9% beside the macros and partitions, 82.4% with them |
+| whole design | 250,587 logic cells | 39,424 | 40 `fakeram_256x64` | | |
 
 ## Targets and results
 
-Figures come from the build of commit c2d68de, with `THREADS=8`; runs are in
-runs/. `signoff run --record` wrote each level's sign-off figures to
-runs/signoff.csv, and runs/signoff/ keeps the verdict lines of each whole
-run, copied from its output.
+Figures come from the build of the flow of commit 8efc604, with
+`THREADS=8`, and its whole sign-off runs (runs/016). `signoff run --record`
+wrote each level's figures to runs/signoff.csv, and runs/signoff/ keeps the
+output of each run.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5% | 714 ps, setup uncertainty 21 ps | partition: +13.3 ps in the flow, every setup check passes in sign-off; top: -40.9 ps in the flow, -49.1 ps on 57 of 32,088 ends in sign-off (open) | runs/014, `signoff run` at both levels |
-| hold, FF | uncertainty 8 ps | partition: +9.4 ps in the flow, passes in sign-off; top: +7.6 ps in the flow, +3.8 ps in sign-off | runs/014, `signoff run` |
-| fabric clock | 1,428.57 ps, asynchronous | constrained; the top's crossings pass sign-off | `signoff run signoff/srsf_top.toml` |
-| symbol cycles, full capacity | equal to the model (6,528) | 6,528 | top bench `+test=workload` |
+| core clock, SS 0.63 V 100 C, OCV 5% | 714 ps, setup uncertainty 21 ps | partition +5.8 ps, top +2.5 ps (func SS) | sign-off `slack` |
+| hold, FF | uncertainty 8 ps | partition +9.6 ps, top +9.7 ps | sign-off `slack` |
+| fabric clock | 1,428.57 ps, asynchronous | constrained; the top's crossings pass | sign-off `crossings` |
+| symbol cycles, full capacity | equal to the model (6,528) | 6,528 | top bench `+test=workload` (sign-off figure `bench_symbol_cycles`) |
 | decision window | at most 7,000 cycles | 6,633 | top bench `+test=workload` |
 | slice read path | at most 4 cycles | 4 (assertion in `srsf_read_path`) | both benches |
-| withdrawn macro | in no netlist, DEF or GDS | none | `make check-withdrawn` |
-| cells | about 295,000 (plan) | 248,853 (4 x 51,303 + 43,641) at synthesis; LANES 8 is the largest allowed | build counts |
-| SLVT share | at most 25% of cells | 24.0% (partition), 16.3% (top), routed | `scripts/check_vt.py` |
-| utilization | | partition 53.2% beside the macros; top 32.8% beside the macros and partitions | `scripts/check_floorplan.py` on the final DEFs |
-| scan chains | at most 1,200 flops, balanced within 5% | partition 8 chains of 763 to 764; top 15 core chains of up to 994 and the fabric chain of 90; every chain shifted through on both routed netlists, 25 bits each, with the partitions' 32 chains port to port at the top | `make own-scan-ru`, `own-scan-top` with `OWN_STAGE=final` |
-| equivalence | routed netlist equal to the RTL | partition proved in 64 s; top proved in 40 s, the partitions as black boxes | `make own-equiv-ru`, `own-equiv-top` with `OWN_STAGE=final` |
-| four-state reset | no control output unknown | partition 13 outputs, top 11 outputs known, on the RTL and on the routed netlists | `make own-xcheck-*` |
-| port registers | within 35.7 ps of the mean arrival on `core_clk`, the larger of 5% of the period and 30 ps | partition: 22.5 ps from the mean at func SS; top: 31.5 ps at func FF in the own script, and 35.5 ps at func SS in sign-off's `clocks` | `make own-skew-ru`, `own-skew-top` on the final databases |
-| power, TT | 5 mW a macro | partition: 81.2 mW, each macro 3.9 mW from its view and 1.1 mW from the limits (power/instances.tsv); top: 394.8 mW in all, 324.7 mW of it in the four partitions and 40.1 mW in the band's eight macros | sign-off `power` |
-| flat timing | both levels together | func SS: -59.4 ps of setup on 75 ends, and -19.9 ps of hold on the four tlast-to-tready paths, whose reference register the router's timer derates apart at their two ends; func FF: +19.0 ps setup, -12.2 ps hold on the same four paths (open) | `make own-flat` with `FLAT_STAGE=final` |
-| static IR drop | 1.0% partition, 2.0% top | partition: passes, fed at the top's via stacks; top: 8.3% on VDD and 7.4% on VSS (open), fed at the bump array | sign-off `ir` |
-| DRC, LVS | clean | partition: pass; top: LVS passes; DRC fails M6.W.2 (1,982 markers of the M6 width limit by the partitions' north edge, open) | sign-off `drc`, `lvs` |
+| withdrawn macro | in no netlist, DEF, GDS or view | none in the 633 netlist, DEF, GDS, LEF, Liberty, SPEF and SDC files under build/, the 24 hand-off views among them | `make check-withdrawn`, `make views` |
+| cells | about 295,000 (plan) | 250,587 logic cells at synthesis (4 x 51,286 + 45,443); LANES 8 is the largest allowed | sign-off `design` |
+| SLVT share | at most 25% of cells | partition 24.0%, top 18.0%, routed | `scripts/check_vt.py` |
+| die area | at most 21,800 um2 partition, 127,300 um2 top | 21,770 um2 and 127,217 um2 | sign-off `goals` |
+| scan chains | at most 1,200 flops, balanced within 5% | partition 8 chains of 763 to 764; top 15 core chains of 993 to 994 and the fabric chain of 90; every chain shifted through on both routed netlists | `make own-scan-ru`, `own-scan-top` on the final netlists |
+| equivalence | routed netlist equal to the RTL | partition in 104 s, top in 36 s, the partitions as black boxes | `make own-equiv-ru`, `own-equiv-top` on the final netlists |
+| four-state reset | no control output unknown | partition 13 outputs, top 11 outputs known, on the RTL and the routed netlists | `make own-xcheck-*` |
+| port registers | within 35.7 ps of the mean arrival on `core_clk` | sign-off: partition 21.2 ps, top 19.6 ps; own script: 21.3 ps and 23.2 ps | sign-off `clocks`, `make own-skew-ru`, `own-skew-top` |
+| clock insertion, `core_clk` | | partition 204.3 ps at SS, 157.7 at TT, 132.6 at FF; top registers 397.7, 311.7 and 266.3 ps | sign-off figures `clock_arrival_*` |
+| power, TT | 5 mW a macro | partition 79.8 mW; top 388.9 mW in all, 359.0 mW of it in the four partitions and the band's eight macros | sign-off `power` |
+| flat timing | both levels together | setup +5.7 ps at func SS, hold +9.9 ps at func FF | `make own-flat` with `FLAT_STAGE=final` |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.34%; top 3.46% VDD and 3.78% VSS in sign-off (open, `tool:` row), own cells 1.82% and 1.86% in the own check | sign-off `ir`, `make own-ir-top` |
+| DRC, LVS | clean | pass at both levels | sign-off `drc`, `lvs` |
 | coverage | 90% of lines and branches | partition 99.1% / 98.6%, top 99.4% / 98.0% | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | partition 29/30, 19/20; top 28/30, 18/20 | sign-off `mutants` |
+| mutants | 85% of 30, 70% of 20 in control | partition 29/30, 19/20; top 29/30, 19/20 with its extra bench, 28/30 and 18/20 by its own bench alone | sign-off `mutants` |
 
 ## Open
 
-- Top setup at `func` SS: the misses lie in the combiner, the energy sum
-  and the sorter, on wires that the global route detours around the
-  congestion between the partitions' north edge and the band (y 200 to
-  204 um), and in the clock wires there. TT, FF and the shift mode pass.
-- Top slew: seven pins at SS, worst on a combiner register's data input.
-- Top static IR drop: 8.3% on VDD and 7.4% on VSS at the bump array. The run
-  draws each partition's power at one point at its centre, and the top's
-  own cells in the band still see 3.3%. Denser bumps or wider M8 and M9
-  straps are called for and not yet tried.
-- The partition's `ru_axis_tlast` has no port buffer. A build that kept one
-  met the partition's timing but left the top unroutable (runs/014).
-- Flat timing of both levels with the router's timer reads -59.4 ps of setup
-  and -19.9 ps of hold at SS. The hold misses and the worst setup ends are
-  the four `tlast`-to-`tready` paths, whose reference register that timer
-  derates apart at the two ends; sign-off's own timer passes them at each
-  level.
-- Top DRC: 1,982 markers of M6.W.2 (M6 at most 640 nm wide) in the windows
-  that sign-off judged, 2.16 um apart along the partitions' north edge. The
-  via stacks from M5 to M8 under the 0.8 um M8 straps have ten cut rows and
-  M6 pads 0.756 um tall. M8 straps of at most 0.64 um, or fewer cut rows,
-  are called for and not yet tried.
-- Mutant survivors without a better test yet: in the partition,
-  `srsf_clock_gate` with `in_reset` inverted and the reset of
-  `u_read_path.t_valid` stuck at 1; at the top, `alloc_killed` in the slice
-  store, a bit of `hold_slice`, the saturation of `ru_count` and `sending`
-  of the energy output stuck at 1.
+- Top static IR drop in sign-off (`tool:` row in signoff/pending). The
+  command places each partition's current at one node at the partition's
+  centre and finds its worst drop there. The own check, with the current
+  drawn through the partition's via stacks, meets the top's share.
+- The four mutant survivors (the partition's `in_reset` of the clock gate
+  and the reset of `u_read_path.t_valid`, the top's `hold_slice` bit and
+  `sending` of the energy output) are argued equivalent in the benches'
+  notes; no test kills them.
+- The top's setup margin at func SS is 2.5 ps, on the pass-through bus and
+  the combiner; global routing ends with 476 gcell edges over their adjusted
+  capacity (all with free tracks) under the denser M8 mesh.
 
 ## Layout of the repository
 
