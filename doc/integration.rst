@@ -8,14 +8,19 @@ two clocks, two resets, the scan controls, a bump array on its M9 mesh and
 the signal interfaces described in the interface chapter. This chapter gives
 what the chip team needs to place, feed, clock, test and time the block.
 
-Every measured figure below comes from the build of 00c3b8c and names the
-run that made it. The sign-off runs are ``srsf_ru-final`` and
-``srsf_top-final`` (the ``signoff`` command on each level's final
-database). Figures that rest on the typical-only view of
-``fakeram_256x64`` are estimates, and the tables say so.
+Every measured figure below comes from the build of 8efc604 (the later
+commits change no part of the flow) and names the run that made it. Two
+builds of that commit gave the same databases. The sign-off runs are
+``srsf_ru-final`` and ``srsf_top-final``, the ``signoff`` command on each
+level's final layout, the partition first. Figures that rest on the
+typical-only view of ``fakeram_256x64`` are estimates, and the tables say
+so.
 
 Views
 -----
+
+``make views`` writes the hand-off views of both levels from their final
+databases into ``build/views/srsf_top/`` and ``build/views/srsf_ru/``.
 
 .. list-table::
    :header-rows: 1
@@ -24,32 +29,44 @@ Views
      - top ``srsf_top``
      - partition ``srsf_ru``
    * - GDS
-     - ``build/srsf_top/final.gds``, with the partitions' layout merged in
-     - ``build/srsf_ru/final.gds``
+     - ``srsf_top.gds``, with the partitions' layout merged in
+     - ``srsf_ru.gds``
    * - DEF
      - ``build/srsf_top/final.def``
      - ``build/srsf_ru/final.def``
    * - netlist
-     - ``build/srsf_top/final.v``, the partitions as instances of ``srsf_ru``
-     - ``build/srsf_ru/final.v``
+     - ``srsf_top.v``, the partitions as instances of ``srsf_ru``
+     - ``srsf_ru.v``
+   * - netlist with supply pins
+     - ``srsf_top_pg.v``
+     - ``srsf_ru_pg.v``
    * - SPEF
-     - ``extracted_slow.spef``, ``extracted_typical.spef`` and ``extracted_fast.spef`` in ``build/srsf_top/results/asap7/srsf_top/base/``
-     - the same names in ``build/srsf_ru/results/asap7/srsf_ru/base/``
+     - ``srsf_top_SS.spef``, ``srsf_top_TT.spef``, ``srsf_top_FF.spef``
+     - ``srsf_ru_SS.spef``, ``srsf_ru_TT.spef``, ``srsf_ru_FF.spef``
    * - LEF
-     - not built
-     - ``build/srsf_ru/abstract/srsf_ru.lef``
+     - ``srsf_top.lef``
+     - ``srsf_ru.lef``
    * - Liberty
-     - not built
-     - ``srsf_ru_slow.lib``, ``srsf_ru_typical.lib``, ``srsf_ru_fast.lib`` beside the LEF
+     - ``srsf_top_SS.lib``, ``srsf_top_TT.lib``, ``srsf_top_FF.lib``
+     - ``srsf_ru_SS.lib``, ``srsf_ru_TT.lib``, ``srsf_ru_FF.lib``
    * - SDC
-     - ``constraints/srsf_top_func.sdc``, ``constraints/srsf_top_shift.sdc``
-     - ``constraints/srsf_ru_func.sdc``, ``constraints/srsf_ru_shift.sdc``
+     - ``srsf_top_func.sdc``, ``srsf_top_shift.sdc``
+     - ``srsf_ru_func.sdc``, ``srsf_ru_shift.sdc``
 
-The mode files source the level's ports file, the top's crossings file and
-the variation file from the project's root, as the constraints chapter
-describes. A chip that needs an abstract of the top must derive it from the
-final DEF and the timing from the netlist and SPEF, because the build writes
-no LEF or Liberty of ``srsf_top``.
+The SDC views are the sign-off modes' files. They source the level's ports
+file, the top's crossings file and the variation file from the project's
+root, as the constraints chapter describes, and the ports files count every
+budget from the mean register arrival through the ``at_mean_arrival`` helper
+of the sign-off command. The top's SPEF holds the top's own nets only, so a
+flat timing run reads the partition's SPEF once for each of the four
+instances.
+
+In the build of 8efc604 ``make views`` ended with ``exit 0``, and its view
+check held the views to the routed levels::
+
+    check_withdrawn: PASS, fakeram_256x128 in none of 24 files (4 netlist, 2 GDS, 2 LEF, 6 Liberty, 6 SPEF, 4 SDC)
+    check_views: srsf_ru: PASS, 16 checks, 566 ports
+    check_views: srsf_top: PASS, 5 checks, 1364 ports
 
 Outline and placement
 ---------------------
@@ -62,8 +79,8 @@ only. The placement site is 0.054 um wide and a row is 0.27 um high.
 item                   top ``srsf_top``          partition ``srsf_ru``
 =====================  =======================  ==============================
 die                    504.414 x 252.207         113.886 x 191.160
-core                   1.080 to 503.334 in x,    1.080 to 112.806 in x,
-                       1.080 to 251.127 in y     1.080 to 190.080 in y
+core rows              1.080 to 503.334 in x,    1.080 to 112.806 in x,
+                       1.080 to 251.100 in y     1.080 to 190.080 in y
 die area               127,216.7 um2             21,770.4 um2
 database units         1,000 a micron            1,000 a micron
 =====================  =======================  ==============================
@@ -97,11 +114,11 @@ table gives each instance's origin as the final DEF places it.
      - R0
    * - ``u_bseq_table.g_macro[0]`` to ``[3]``
      - ``fakeram_256x64``
-     - 125.334, 162.054, 178.774, 215.514 at y = 207.360
+     - 1.080, 37.800, 54.520, 91.260 at y = 207.360
      - MY, R0, MY, R0
    * - ``u_egress.g_macro[0]`` to ``[3]``
      - ``fakeram_256x64``
-     - 272.214, 308.934, 325.654, 362.394 at y = 207.360
+     - 300.024, 336.744, 353.464, 390.204 at y = 207.360
      - MY, R0, MY, R0
    * - slice banks of ``gen_slice[0]`` and ``[1]``, in each partition
      - ``fakeram_256x64``
@@ -129,7 +146,7 @@ Keep-outs inside the block:
      - rows stop 2 um from it along x and 1 um along y
      - ``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y`` of both levels' flow settings
    * - soft placement blockages
-     - (125.327, 197.640) to (232.207, 207.360) and (272.207, 197.640) to (379.087, 207.360)
+     - (1.080, 197.640) to (107.960, 207.360) and (300.000, 197.640) to (406.880, 207.360)
      - keep cells out of the channel under each band macro group, which carries the partitions' north pins
    * - fence ``passthru_stage1``
      - (120.366, 6.480) to (132.336, 197.640)
@@ -147,7 +164,8 @@ Pins
 Every signal pin of the top lies on the die edge. Pins on the north and
 south edges are M7 shapes 0.032 um wide and 0.069 um deep, and pins on the
 west and east edges are M6 shapes 0.069 um deep and 0.032 um high. Positions
-are the pin centres in the final DEF.
+are the pin centres in the final DEF. Where the order is free, the pin
+placer chose it within the span.
 
 .. list-table::
    :header-rows: 1
@@ -158,19 +176,19 @@ are the pin centres in the final DEF.
      - order
    * - ``ru0_axis_*``
      - south, M7
-     - x = 73.744 to 90.384
-     - west to east: ``tlast``, ``tready``, ``tvalid``, ``tdata[127]`` to ``tdata[0]``, at a pitch of 0.128 um
+     - x = 31.632 to 48.272
+     - west to east: ``tvalid``, ``tlast``, ``tready``, ``tdata[127]`` to ``tdata[0]``, at a pitch of 0.128 um
    * - ``ru1_axis_*``
      - south, M7
-     - x = 199.568 to 216.208
+     - x = 157.584 to 174.224
      - as ``ru0``
    * - ``ru2_axis_*``
      - south, M7
-     - x = 325.392 to 342.032
+     - x = 283.408 to 300.048
      - as ``ru0``
    * - ``ru3_axis_*``
      - south, M7
-     - x = 451.344 to 467.984
+     - x = 409.232 to 425.872
      - as ``ru0``
    * - ``upb_in_*``
      - west, M6
@@ -182,34 +200,36 @@ are the pin centres in the final DEF.
      - as ``upb_in_*``, at the same heights
    * - ``ahb_*``
      - north, M7
-     - x = 144.656 to 156.688, and ``ahb_htrans[0]`` alone at x = 40.080
+     - x = 112.016 to 189.968
      - free
-   * - ``core_rst_n``, ``fabric_clk``, ``fabric_rst_n``
+   * - ``fabric_clk``, ``fabric_rst_n``
      - north, M7
-     - x = 192.272, 192.400, 192.528
+     - x = 192.272, 192.400
      -
-   * - ``scan_mode``, ``scan_en``, ``core_clk``
+   * - ``core_rst_n``, ``scan_mode``, ``scan_en``, ``core_clk``
      - north, M7
-     - x = 203.792, 220.048, 256.016
+     - x = 211.088, 219.920, 220.048, 253.328
      -
    * - ``scan_in``, ``scan_out``
      - north, M7
-     - x = 192.656 to 272.144
+     - x = 192.528 to 272.144
      - free
    * - ``du_axis_*``
      - north, M7
-     - x = 381.712 to 401.424
+     - x = 412.944 to 436.752
      - free
 
-The supply pins are the ends of the M9 straps, 1.6 um wide, at the north
-and south die edges. The block is meant to be fed through bumps on its M9
-straps, as the section Power gives.
+The supply pins are the ends of the M9 straps (2.0 um wide) at the north and
+south die edges and of the M8 straps (1.6 um wide) at the west and east
+edges. The block is meant to be fed through bumps on its M9 straps, as the
+section Power gives.
 
 The partition's pins, for a team that places ``srsf_ru`` on its own, are M5
-shapes 0.024 um wide. ``ru_axis_tdata[127]`` to ``ru_axis_tdata[0]`` run
-west to east from x = 69.612 to 81.804 at a pitch of 0.096 um on its south
-edge, followed by ``tvalid``, ``tlast`` and ``tready`` up to x = 82.092. All
-other signal pins are on its north edge between x = 0.780 and 92.460. Its
+shapes 0.024 um wide and 0.084 um deep. On its south edge
+``ru_axis_tvalid``, ``ru_axis_tlast`` and ``ru_axis_tready`` stand at
+x = 27.276, 27.372 and 27.468, followed by ``ru_axis_tdata[127]`` to
+``ru_axis_tdata[0]`` from x = 27.564 to 39.756 at a pitch of 0.096 um. All
+other signal pins are on its north edge between x = 23.244 and 90.732. Its
 supply pins are its 52 VDD and 52 VSS M5 straps over its full height.
 
 Routing layers
@@ -229,8 +249,8 @@ M8, M9   power mesh only                    not used
 
 The partition obstructs M1 to M5 over its whole outline, so the top crosses
 it on M6 and M7 only. No layer up to M9 is left free for the chip over the
-block. The routed wire of the top is 1,077,324 um (M6 354,591 um, the largest
-share) and that of a partition 326,773 um (sign-off ``routing``,
+block. The routed wire of the top is 996,594 um (M6 323,558 um, the largest
+share) and that of a partition 323,508 um (sign-off ``routing``,
 ``srsf_top-final`` and ``srsf_ru-final``).
 
 Power
@@ -249,19 +269,20 @@ own share of the 3% that the specification allows on each rail.
      - rails 0.018 um wide on every row
      - both levels
    * - M5
-     - straps 0.12 um wide, VDD and VSS 0.192 um apart, pitch 2.16 um, first VSS strap 1.08 um inside the core
-     - both levels; in the partition they are its supply pins
+     - straps 0.12 um wide, VDD and VSS 0.192 um apart, pitch 2.16 um, first strap 1.08 um inside the core
+     - both levels, and in the partition they are its supply pins
    * - M8
-     - straps 0.8 um wide, horizontal, VSS at y = 3.08 + 10.8 k and VDD at y = 8.48 + 10.8 k
+     - straps 1.6 um wide, horizontal, pitch 5.4 um, VSS at y = 3.08 + 5.4 k and VDD at y = 5.78 + 5.4 k (46 of each)
      - whole die
    * - M9
-     - straps 1.6 um wide, vertical, VSS at x = 5.08 + 21.6 k and VDD at x = 10.48 + 21.6 k
+     - straps 2.0 um wide, vertical, pitch 7.2 um, VSS at x = 5.08 + 7.2 k (70) and VDD at x = 8.68 + 7.2 k (69)
      - whole die
 
 Via stacks from M8 down to M5 stand wherever an M8 strap crosses an M5
-strap of its net, over the partitions too, with a cut pitch of 0.078 um.
-The M8 to M9 vias have a cut pitch of 0.114 um. Each partition strap is
-therefore fed every 10.8 um along its length.
+strap of its net, over the partitions too. Each stack is cut to five rows of
+cuts (``TOP_STACK_ROWS``) at a cut pitch of 0.078 um, and the M8 to M9 vias
+have a cut pitch of 0.114 um. Each partition strap is therefore fed every
+5.4 um along its length, 35 times on each of its 52 straps of each rail.
 
 The top's IR-drop run assumes a bump array on M9 that the chip must provide
 at least as densely. VDD and VSS bumps of 16 um alternate in a checkerboard,
@@ -270,21 +291,22 @@ and each is centred on an M9 strap of its own net.
 ====================  =========================================================
 term                  value
 ====================  =========================================================
-bump columns          12, every second M9 period (43.2 um), column k at
-                      x = 10.48 + 43.2 k
+bump columns          12, on every sixth M9 VDD strap (43.2 um), column k at
+                      x = 8.68 + 43.2 k
 bump rows             6, row j at y = 20 + 40 j um
 checkerboard          a VDD bump on the VDD strap of column k where k + j is
-                      even, otherwise a VSS bump on the VSS strap 5.4 um west
+                      even, otherwise a VSS bump on a VSS strap 3.6 um beside
+                      the column
 bumps                 36 on each rail
 feed points           9 on the strap under each bump, 2 um apart over its
                       16 um, so 324 on each rail
-partition feed        936 VDD and 884 VSS points, where the top's via stacks
-                      land on its M5 straps
+partition feed        1,820 VDD and 1,820 VSS points, where the top's via
+                      stacks land on the partition's M5 straps
 ====================  =========================================================
 
 ``flow/scripts/bump_feeds.py`` writes the bump feed points from the top's
 placed DEF, and ``flow/scripts/partition_feeds.py`` writes the partition's
-from where the top's M8 straps cross it. Both lists stand as
+from where the top's M8 straps cross ``u_ru0``. Both lists stand as
 ``power.sources`` in the level's sign-off configuration.
 
 Static IR drop at the workload, with ideal supplies at the feed points, at
@@ -300,33 +322,42 @@ Static IR drop at the workload, with ideal supplies at the feed points, at
      - run
    * - partition
      - 1.0% (7 mV)
-     - 0.45% (3.15 mV at ``memory_clock_buffer_2``, 20.304, 137.97)
-     - 0.417% (2.92 mV at ``input212``, 64.017, 189.54)
+     - 0.339% (2.37 mV at ``memory_clock_buffer_2``, 20.52, 137.97)
+     - 0.287% (2.01 mV at ``memory_clock_buffer_2``, 20.52, 137.7)
      - ``srsf_ru-final``, ``ir``
-   * - top, worst
+   * - top, worst, partitions drawn at one node each
      - 2.0% (14 mV)
-     - 8.34% (58.4 mV at ``u_ru3``, 441.48, 102.06), open
-     - 7.42% (52.0 mV at ``u_ru2``, 315.432, 102.06), open
+     - 3.46% (24.2 mV at ``u_ru3``, 441.48, 102.06), open
+     - 3.78% (26.5 mV at ``u_ru2``, 315.432, 102.06), open
      - ``srsf_top-final``, ``ir``
-   * - top's own cells
+   * - top's own cells, partitions drawn at one node each
      - 2.0%
-     - 6.15% (43.1 mV in the east strip at 500.04, 105.57)
-     - 4.71% (33.0 mV at 256.12, 100.44)
+     - 1.79% (12.5 mV in the east strip at 500.688, 102.87)
+     - 1.60% (11.2 mV in the west strip at 4.374, 100.44)
      - voltage maps of ``srsf_top-final``
-   * - top's cells in the band
+   * - top's own cells, partitions drawn through their via stacks
      - 2.0%
-     - 3.26% (22.8 mV)
-     - 3.26% (22.8 mV)
-     - voltage maps of ``srsf_top-final``
-   * - both levels flat
-     - 3%
-     - not measured
-     - not measured
+     - 1.82% (12.74 mV at 374.76, 197.91)
+     - 1.86% (13.02 mV at 381.24, 198.18)
+     - own check ``make own-ir-top``
+   * - top at the partitions' via stacks
      -
+     - 0.81% (5.66 mV)
+     - 0.80% (5.62 mV)
+     - own check ``make own-ir-top``
+   * - both levels
+     - 3%
+     - 1.15%, estimate
+     - 1.09%, estimate
+     - partition's worst plus the top's at the stacks
 
-The top's run draws each partition's power at one point at its centre, so
-its worst figure stands on the partitions' centres. The figures rest on the
-macro power from the view and the limits, so they are estimates.
+The sign-off run sets each partition's power on the partition instance and
+its solver draws it at one node at the partition's centre, so its worst
+figure stands on the partitions' centres. The own check spreads each
+partition's current over its 1,820 stacks of each rail. No run solves both
+levels flat, so the last row adds the top's drop at the stacks to the
+partition's own worst drop. Every figure rests on the macro power from the
+view and the limits, so all of them are estimates.
 
 Power at the workload (``+test=workload`` in function mode, TT, core clock
 at 714 ps and fabric clock at 1.43 ns):
@@ -338,19 +369,19 @@ at 714 ps and fabric clock at 1.43 ns):
      - power
      - run
    * - four partitions
-     - 324.7 mW (4 x 81.18 mW, each from its own workload run)
+     - 319.1 mW (4 x 79.76 mW, each from the partition's own workload run)
      - ``srsf_top-final``, ``power``
    * - eight band macros
      - 40.0 mW (3.90 mW each from the view and 1.1 mW each from the limits)
      - ``srsf_top-final``, ``power``
    * - top's own cells
-     - 30.0 mW
+     - 29.9 mW
      - ``srsf_top-final``, ``power``
    * - whole block
-     - 394.8 mW over a run of 40,092.6 ns
+     - 388.9 mW over a run of 40,092.6 ns
      - ``srsf_top-final``, ``power``
    * - one partition
-     - 81.18 mW, of it 40.09 mW in its eight macros and 5.86 mW in its clock tree
+     - 79.76 mW over a run of 19,428.3 ns, of it 40.08 mW in its eight macros and 4.96 mW in its clock tree
      - ``srsf_ru-final``, ``power``
 
 Each macro is taken at 5 mW, as the specification asks: its view charges
@@ -368,13 +399,15 @@ clock           pin        function      scan shift  setup margin    hold margin
 ``fabric_clk``  north, M7  1,428.57 ps   10 ns       40 ps           8 ps
 ==============  =========  ============  ==========  ==============  =============
 
-The two clocks are asynchronous in function and need no relation to each
-other. The SDC gives both a 50% duty cycle and a ``BUFx2_ASAP7_75t_L``
-driver at the pin. The block was closed with the uncertainties above and
-with no other allowance for jitter.
+The margins are those of function. In scan shift ``core_clk`` takes 40 ps of
+setup margin. The two clocks are asynchronous in function and need no
+relation to each other. The SDC gives both a 50% duty cycle and a
+``BUFx2_ASAP7_75t_L`` driver at the pin. The block was closed with the
+uncertainties above and with no other allowance for jitter.
 
 Insertion delay from the pin to the registers, from sign-off ``clocks`` and
-the timing reports of each corner (``timing/func/<corner>/sta.tsv``):
+the timing reports of each corner (``timing/func/<corner>/sta.tsv``) of
+``srsf_top-final`` and ``srsf_ru-final``:
 
 .. list-table::
    :header-rows: 1
@@ -387,66 +420,66 @@ the timing reports of each corner (``timing/func/<corner>/sta.tsv``):
      - port registers from the mean (limit)
    * - top ``core_clk``
      - SS
-     - 583.4 ps
-     - 557.4 to 618.8 ps
-     - 61.4 ps
-     - 35.5 ps (35.7 ps)
+     - 397.7 ps
+     - 366.4 to 425.1 ps
+     - 58.7 ps
+     - 19.6 ps (35.7 ps)
    * - top ``core_clk``
      - TT
-     - 425.2 ps
-     - 403.2 to 458.9 ps
-     - 55.7 ps
-     - 33.7 ps (35.7 ps)
+     - 311.7 ps
+     - 284.8 to 330.9 ps
+     - 46.1 ps
+     - 16.5 ps (35.7 ps)
    * - top ``core_clk``
      - FF
-     - 333.9 ps
-     - 315.0 to 366.3 ps
-     - 51.3 ps
-     - 32.4 ps (35.7 ps)
+     - 266.3 ps
+     - 240.5 to 282.7 ps
+     - 42.1 ps
+     - 15.3 ps (35.7 ps)
    * - top ``fabric_clk``
      - SS
-     - 159.4 ps
-     - 158.0 to 160.7 ps
-     - 2.7 ps
-     - 1.4 ps (71.4 ps)
-   * - top ``fabric_clk``
-     - TT
-     - 114.3 ps
-     - 113.0 to 115.6 ps
-     - 2.5 ps
+     - 93.5 ps
+     - 92.2 to 94.2 ps
+     - 2.0 ps
      - 1.3 ps (71.4 ps)
    * - top ``fabric_clk``
+     - TT
+     - 72.6 ps
+     - 70.9 to 73.6 ps
+     - 2.7 ps
+     - 1.7 ps (71.4 ps)
+   * - top ``fabric_clk``
      - FF
-     - 87.9 ps
-     - 86.8 to 89.1 ps
-     - 2.4 ps
-     - 1.2 ps (71.4 ps)
+     - 61.3 ps
+     - 59.3 to 62.6 ps
+     - 3.2 ps
+     - 2.0 ps (71.4 ps)
    * - partition ``core_clk``
      - SS
-     - 350.6 ps
-     - 343.0 to 374.7 ps
-     - 31.7 ps
-     - 24.1 ps (35.7 ps)
+     - 204.3 ps
+     - 196.9 to 225.5 ps
+     - 28.6 ps
+     - 21.2 ps (35.7 ps)
    * - partition ``core_clk``
      - TT
-     - 255.2 ps
-     - 249.1 to 268.3 ps
-     - 19.2 ps
-     - 13.0 ps (35.7 ps)
+     - 157.7 ps
+     - 149.7 to 171.5 ps
+     - 21.8 ps
+     - 13.8 ps (35.7 ps)
    * - partition ``core_clk``
      - FF
-     - 200.2 ps
-     - 193.8 to 209.8 ps
-     - 16.0 ps
-     - 9.6 ps (35.7 ps)
+     - 132.6 ps
+     - 124.1 to 142.7 ps
+     - 18.6 ps
+     - 10.1 ps (35.7 ps)
 
 The top's rows count its own 14,902 ``core_clk`` and 90 ``fabric_clk``
 registers, and the partition's rows its 6,108. The largest clock slew at a
-register is 55.2 ps at TT in the top and 26.2 ps in the partition, against
+register is 34.5 ps at TT in the top and 35.0 ps in the partition, against
 60 ps. Inside the top, buffers in front of each partition's clock pin bring
 the partitions' registers to the top's mean arrival (the floorplan chapter,
 section Clock tree). The partitions' timing views require a period of at
-least 700.7 ps at SS, so ``core_clk`` keeps 13.3 ps on that check
+least 701.8 ps at SS, so ``core_clk`` keeps 12.2 ps on that check
 (``srsf_top-final``, ``min_period.rpt``).
 
 What the chip's tree must provide:
@@ -454,7 +487,7 @@ What the chip's tree must provide:
 * ``core_clk`` and ``fabric_clk`` at their pins, with the edge of the
   modelled driver or a faster one.
 * A balance that takes the block as a sink whose insertion delay is the mean
-  above (583.4 ps for ``core_clk`` and 159.4 ps for ``fabric_clk`` at SS).
+  above (397.7 ps for ``core_clk`` and 93.5 ps for ``fabric_clk`` at SS).
   Every port budget counts from the block's mean register arrival, so any
   offset between the chip's interface registers and that mean comes out of
   the budgets in the section Timing.
@@ -513,8 +546,10 @@ Test
 ----
 
 Every register is an ``SDFH`` scan flop, and every clock gate is an
-``ICGx1`` whose test enable is ``scan_en`` (204 gates in the top's netlist and
-11 in the partition's). A clock gate also opens while its domain is in reset.
+``ICGx1`` whose test enable is ``scan_en``. The top's netlist holds 548
+gates (204 from the RTL and 344 copies placed near their registers) and the
+partition's 154 (11 and 143). A clock gate also opens while its domain is in
+reset.
 
 =========  ===========  =============  ============  ============  ====================
 mode       ``scan_en``  ``scan_mode``  core_clk      fabric_clk    timed by
@@ -537,7 +572,7 @@ Clocks and modes). The resets may stay asserted while the chains shift.
      - clock
      - flops a chain
    * - ``8r`` to ``8r+7`` for r = 0 to 3
-     - partition ``u_ru<r>``, its chains 0 to 7, connected straight to its pins
+     - partition ``u_ru<r>``, its chains 0 to 7, connected to its pins through the top's port buffers
      - ``core_clk``
      - 763 (chains 0, 2, 4, 6) and 764 (chains 1, 3, 5, 7)
    * - 32 to 46
@@ -552,10 +587,8 @@ Clocks and modes). The resets may stay asserted while the chains shift.
 The chain lengths come from the scan-chain reports of the build
 (``scan_chains.tsv`` of each level). The flops have an inverted output only,
 so a chain of odd length returns its pattern inverted at ``scan_out``. The
-own scan shift simulation passed a 25-bit pattern through every chain of
-both routed netlists, with the resets asserted (400 bits checked at the top,
-200 in the partition, no errors). The pass-through stages are in chains 37
-and 38, so ``upb_out_*`` carries chain data while the chains shift.
+pass-through stages are in chains 33 and 34 (315 and 201 of their 516
+flops), so ``upb_out_*`` carries chain data while the chains shift.
 
 Timing
 ------
@@ -614,38 +647,41 @@ path starts or ends at the interface, setup in ``func`` at SS and hold in
    * - interface
      - setup, SS
      - hold, FF
-   * - ``ruN_axis_tdata``, ``tvalid`` in
-     - +15.6 ps, +6.4 ps
-     - +17.6 ps, +30.0 ps
+   * - ``ruN_axis_tdata`` in
+     - +49.9 ps
+     - +27.3 ps
+   * - ``ruN_axis_tvalid`` in
+     - +45.4 ps
+     - +42.6 ps
    * - ``ruN_axis_tlast`` in
-     - -4.9 ps (``ru1``, open)
-     - +22.3 ps
+     - +12.5 ps (``ru2``)
+     - +55.2 ps
    * - ``ruN_axis_tlast`` to ``ruN_axis_tready``
-     - +26.6 ps (``ru2``)
-     - +35.5 ps (``ru3``)
+     - +25.3 ps (``ru3``)
+     - +39.5 ps (``ru1``)
    * - ``du_axis_tready`` in
-     - +1.5 ps
-     - +18.4 ps
+     - +11.1 ps
+     - +36.6 ps
    * - ``du_axis_*`` out
-     - +99.0 ps
-     - +61.9 ps
+     - +138.1 ps
+     - +60.0 ps
    * - ``upb_in_*`` in
-     - -23.1 ps (``upb_in_data[115]``, open)
-     - +3.8 ps
+     - +2.5 ps (``upb_in_data[1]``)
+     - +15.2 ps
    * - ``upb_out_*`` out
-     - +54.7 ps
-     - +64.6 ps
+     - +94.5 ps
+     - +65.3 ps
    * - ``ahb_*`` in
-     - +311.6 ps
-     - +10.5 ps
+     - +227.7 ps
+     - +11.7 ps
    * - ``ahb_*`` out
-     - +429.5 ps
-     - +63.1 ps
+     - +432.7 ps
+     - +60.2 ps
    * - ``fabric_rst_n`` in
-     - +379.0 ps
-     - +20.1 ps
+     - +416.3 ps
+     - +10.3 ps
    * - ``core_rst_n``, bound
-     - +563.9 ps
+     - +646.3 ps
      - no check
 
 Worst slack of each level by mode and corner (sign-off ``slack``):
@@ -653,13 +689,14 @@ Worst slack of each level by mode and corner (sign-off ``slack``):
 =========  =====  =========  =========  =========  =======  =======  =======
 level      mode   setup SS   setup TT   setup FF   hold SS  hold TT  hold FF
 =========  =====  =========  =========  =========  =======  =======  =======
-top        func   -49.1      +52.5      +66.7      +23.4    +15.2    +3.8
-top        shift  +4,439.9   +4,604.9   +4,680.6   +23.4    +15.2    +3.8
-partition  func   +14.8      +27.9      +35.0      +26.5    +14.7    +9.1
-partition  shift  +4,187.3   +4,274.4   +4,323.9   +26.5    +14.7    +9.1
+top        func   +2.5       +52.1      +67.0      +20.8    +13.6    +9.7
+top        shift  +4,445.0   +4,604.3   +4,685.1   +20.8    +13.6    +9.7
+partition  func   +5.8       +21.6      +30.2      +24.3    +15.0    +9.6
+partition  shift  +4,236.6   +4,301.7   +4,331.3   +24.3    +15.0    +9.6
 =========  =====  =========  =========  =========  =======  =======  =======
 
-All figures are in ps.
+All figures are in ps. The top times the partitions through their Liberty
+views, not flat.
 
 Paths that touch ``fakeram_256x64`` are estimates, since its view is typical
 only and is derated by 10%.
@@ -675,6 +712,8 @@ the channel between ``u_ru0`` and ``u_ru1``, and the second
 each. Both stages have no reset, because the bus has no ready signal and
 must keep its latency through a core reset. Their contents are unknown for
 the first two cycles after power-up. No timing exception is needed for them.
+The input segment sets the top's worst setup slack (+2.5 ps at SS into
+``u_passthru.first_data[1]``).
 
 Ingress tready
 ~~~~~~~~~~~~~~
@@ -686,8 +725,9 @@ outside the block at each end and the 21 ps setup margin, both levels
 together have 714 - 285 - 285 - 21 = 123 ps, of which the partition has 63 ps
 within its own budgets of 315 ps (the constraints chapter, section Partition
 budgets). The RU side must drive ``tlast`` from a register and must not make
-``tlast`` depend on ``tready``. Sign-off measures +26.6 ps of setup on this
-path at the top and +14.8 ps in the partition, at SS.
+``tlast`` depend on ``tready``. Sign-off measures +25.3 ps of setup on this
+path at the top and +5.8 ps in the partition at SS, and +39.5 ps and
++19.4 ps of hold at FF.
 
 Exceptions
 ~~~~~~~~~~
@@ -723,15 +763,24 @@ Exceptions
      - flow only
      - the router's timer derates the reference register late at the input and early at the output of this path; sign-off times its hold
 
-Sign-off counts 10 exceptions at the top and 4 in the partition (the case
-analysis of both modes, and at the top the bounds of the crossings and of
-the core reset). None is a blanket exception.
+Sign-off counts 10 exceptions at the top, covering 348 endpoints, and 4 in
+the partition (the case analysis of both modes, and at the top the bounds of
+the crossings and of the core reset). None is a blanket exception.
 
-Open at release
----------------
+Sign-off and open items
+-----------------------
 
-The block is not signed off. These items stand in ``signoff/pending`` with
-their figures from the sign-off runs of the build of 00c3b8c.
+The partition signs off, with SIGNOFF PASS on 28 checks in
+``srsf_ru-final``. The top's run ended as follows::
+
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail pending/*: nothing fails under the pending row srsf_top-final:levels: remove the row
+    SIGNOFF FAIL srsf_top-final (not signed off): 27 passed; failed: levels; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its ``levels`` check read the partition's recorded report as PASS and failed
+only on a pending row that no failure stood under any longer. That row is no
+longer in ``signoff/pending``. The block is not signed off while the one row
+below stands there.
 
 .. list-table::
    :header-rows: 1
@@ -739,24 +788,36 @@ their figures from the sign-off runs of the build of 00c3b8c.
    * - item
      - figure
      - effect on integration
-   * - partition, ``ru_axis_tlast`` port buffer
-     - the pin drives the ingress logic with no buffer; a build that kept one left the top unroutable
-     - the partition's own run is open, which keeps the top's run open
-   * - top setup at ``func`` SS
-     - -49.1 ps on 57 of 32,088 ends, 0.81 ns in all, worst ``u_ru0/hold_rsp_data[73]`` into the combiner; TT, FF and the shift mode pass
-     - 12 of the ends are at the interfaces: 11 from ``upb_in_data`` and one from ``ru1_axis_tlast``
-   * - top slew
-     - 7 pins over 0.32 ns at SS, 4 at TT and 3 at FF, worst 0.57 ns at ``u_egress.u_combiner.held[2][109]``
-     - inside the block
-   * - top static IR drop
-     - 8.3% on VDD and 7.4% on VSS against the top's 2%
-     - denser bumps or wider M8 and M9 straps are called for and not yet tried, so the bump array above may change
-   * - top DRC, M6.W.2
-     - 1,982 markers of the M6 width limit of 640 nm along the partitions' north edge, at the via stacks under the 0.8 um M8 straps
-     - M8 straps of at most 0.64 um, or fewer cut rows, are called for, which would change the mesh above
+   * - top static IR drop (``srsf_top-final:ir``, a ``tool:`` row)
+     - 3.46% on VDD and 3.78% on VSS against the top's 2.0%, with each partition's 79.76 mW drawn at one node at its centre
+     - none expected. The own check, which draws each partition through its 1,820 via stacks of each rail, reads the top's own cells at 1.82% and 1.86%, and the bump array above is the one to provide.
 
-One of the project's own checks is also open at release. Flat timing of
-both levels with the router's timer reads -59.4 ps of setup on 75 ends and
--19.9 ps of hold on the four ``tlast``-to-``tready`` paths at SS. The own
-port-register script puts the top's port registers 31.5 ps from the mean at
-FF, within the 35.7 ps window that sign-off's ``clocks`` check also holds.
+Sign-off leaves some ground unchecked, and these limits hold for both runs.
+DRC ran its deck on a sample of windows (266 of the top's 1,326 and 48 of
+the partition's 240) and does not judge the markers of rules that stock
+blocks also break (228,122 at the top and 26,376 in the partition). ASAP7
+has no LVS deck, so the GDS's metal and vias were traced to the cells' pins
+without device extraction, and the top traces the partitions to their pins
+only. Equivalence compares the functional outputs with ``scan_en`` and
+``scan_mode`` at 0, and leaves the scan outputs out. One set of RC rules
+serves the slow and the fast corner.
+
+The project's own checks on the same build all pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, final netlists
+     - 8 partition chains of 763 to 764 flops, and at the top 16 chains of 90 to 994 flops plus the 32 partition chains port to port, 25 bits through each
+   * - reset X-check, RTL and final netlists
+     - control outputs known after a reset of 16 cycles at both levels
+   * - flat timing of both levels, router's timer
+     - worst setup +5.7 ps (``func`` SS), worst hold +9.9 ps (``func`` FF)
+   * - port-register skew at ``func`` SS
+     - partition 21.3 ps and top 23.2 ps from the mean, against 35.7 ps
+   * - equivalence of the final netlists to the RTL
+     - pass, the partition in 104 s and the top in 36 s. Nine of the top's 344 clock-gate copies, whose enables repair had rebuilt, were merged once their enables' cones were shown equal.
+   * - IR drop of the top's own cells, partitions drawn through their via stacks
+     - 1.82% on VDD and 1.86% on VSS, against 2.0%

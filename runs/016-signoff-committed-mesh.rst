@@ -40,6 +40,28 @@ the 1,820 VDD and 1,820 VSS stacks where the top's M8 crosses its straps,
 reads the top's own cells at 1.82% on VDD and 1.86% on VSS, against the
 top's share of 2.0%. The partition's own run passes at 0.34%.
 
+Clock latency beyond the common point
+-------------------------------------
+
+The worst path of the c2d68de build, ``u_ru0/hold_rsp_data[73]`` to
+``u_egress.u_combiner.held[0][73]``, timed on this build's final database
+and extracted parasitics at func SS (router's timer, one corner). The
+launch and capture trees part after ``clkbuf_1_0_0_core_clk``::
+
+    213.1 ^ u_ru0/core_clk (srsf_ru)
+    664.5 ^ u_ru0/hold_rsp_data[73] (srsf_ru)
+   1076.3 ^ u_egress.u_combiner.held[0][73]$_DFF_P_/CLK (SDFHx3_ASAP7_75t_R)
+    112.9   slack (MET)
+
+====================================================  =========  =========
+clock beyond the common point                         c2d68de    8efc604
+====================================================  =========  =========
+top tree to the partition's clock pin                 167.6 ps   159.0 ps
+partition's own insertion, mean at SS                 364 ps     204.3 ps
+top tree to the capture register                      478.8 ps   315.4 ps
+slack of this path (sign-off, then router's timer)    -49.1 ps   +112.9 ps
+====================================================  =========  =========
+
 Checks of the project on this build
 -----------------------------------
 
