@@ -17,11 +17,12 @@ proc time_feedthroughs { } {
   foreach side {setup hold} path {max min} {
     foreach end [find_timing_paths -from [all_inputs -no_clocks] -to [all_outputs] -path_delay $path \
                    -group_path_count 10000 -endpoint_path_count 10000 -unique_paths_to_endpoint] {
-      set launch [$end startpoint_clock]
-      set capture [$end target_clk]
-      if { $launch eq "NULL" || $capture eq "NULL" || [get_name $launch] ne [get_name $capture] } { continue }
-      set start [get_full_name [$end startpoint]]
-      set output [get_full_name [$end endpoint]]
+      # path-end properties, which both timers give
+      set launch [get_property $end startpoint_clock]
+      set capture [get_property $end endpoint_clock]
+      if { $launch eq "" || $capture eq "" || [get_name $launch] ne [get_name $capture] } { continue }
+      set start [get_full_name [get_property $end startpoint]]
+      set output [get_full_name [get_property $end endpoint]]
       set slack [sta::time_sta_ui [$end slack]]
       if { [lsearch -exact $pairs [list $start $output]] < 0 } {
         lappend pairs [list $start $output]
