@@ -122,10 +122,14 @@ levels, the flow at full size through detailed routing to GDS at both levels
 (the partition's views included), the early sign-off run and the layout and
 slack checks on each level's final database, the floorplan checks,
 equivalence and scan shift on both levels' routed netlists, and every own
-check on its bad input. A clean clone of cc49891 passed it with 15 of 15
-steps in 75 minutes on eight threads, and its databases equalled those of
-the build that the figures come from; the later commits change only
-documents, signoff/pending and a comment.
+check on its bad input. CI has three hours. A clean clone of d442a25 passed
+it with 15 of 15 steps in 55 minutes on eight threads, while another clone
+ran `make signoff` beside it. Of that time the flow took 19 minutes (routing
+and the ECO stage of the top 8.5 of them, the partition 4), the sign-off
+runs 25 minutes (the top's layout checks 8, its lock, design, bench,
+coverage and mutant checks 7, its early run 3, the partition's three runs 7),
+and the slack steps, the floorplan checks and the own checks the remaining
+11. Its databases equalled those of the build that the figures come from.
 `make signoff` rebuilds both levels to GDS and runs the sign-off command and
 the own checks on them.
 
