@@ -332,5 +332,11 @@ signoff: gds-top
 	$(SIGNOFF_CMD) run signoff/$(RU).toml -j $(SIGNOFF_JOBS) || failed="$$failed $(RU)"; \
 	$(SIGNOFF_CMD) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || failed="$$failed $(TOP)"; \
 	$(MAKE) --no-print-directory -k own-checks $(FINAL_CHECKS) || failed="$$failed own-checks"; \
+	verdicts=$$($(PYTHON) -c 'import json, sys; print(" ".join(name + " " + json.load(open(f"build/signoff/{name}-final/report.json"))["verdict"] for name in sys.argv[1:]))' $(RU) $(TOP)) \
+	  || failed="$$failed verdicts"; \
+	echo "signoff: verdicts $$verdicts"; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
-	echo "signoff: every level signed off and every own check passed"
+	case " $$verdicts " in \
+	  *" OPEN "*) echo "signoff: every own check passed; not signed off, with the open items of signoff/pending";; \
+	  *) echo "signoff: every level signed off and every own check passed";; \
+	esac
