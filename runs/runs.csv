@@ -43,3 +43,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 016-signoff srsf_ru,final,5.8,0.0,9.6,,0,8016
 016-signoff srsf_top route,route,-21.0,-39.0,14.9,476,,
 016-signoff srsf_top,final,2.5,0.0,9.7,476,0,10499
+017-release srsf_ru,final,5.8,0.0,9.6,,0,8016
+017-release srsf_top,final,2.5,0.0,9.7,476,0,10499

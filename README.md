@@ -16,19 +16,36 @@ the band with the base-sequence and egress-buffer macros on the north, the
 pass-through stages in the first and third channels), drawn by
 `flow/scripts/picture.tcl` from the final DEF of the build of 8efc604.
 
-**Not signed off.** The partition `srsf_ru` is signed off: its whole run
-gives SIGNOFF PASS. The top `srsf_top` passes every check of its whole run
-except static IR drop, which stays open under a `tool:` row in
-signoff/pending: the sign-off command draws each partition's 80 mW at one
-node at the partition's centre and reads 3.46% on VDD and 3.78% on VSS there,
-against the top's 2.0% share, while the partition draws its power through
-1,820 via stacks on each rail. The project's own IR check, which draws it
-through those stacks, reads the top's own cells at 1.82% and 1.86% (`make
-own-ir-top`). Every own check passes on the same build. The top's verdict
-in that run was FAIL, on `levels` alone, because its pending row had
-nothing left under it; the row is removed. Figures and run: build of the
-flow of commit 8efc604 with `THREADS=8`, whole sign-off runs recorded in
-runs/016, runs/signoff/ and runs/signoff.csv.
+**Not signed off.** Release 1.0 (below) is not signed off. The partition
+`srsf_ru` is signed off: its whole run and its release run give SIGNOFF
+PASS. The top `srsf_top` passes 28 checks of its whole run and misses only
+static IR drop, which stands open under a `tool:` row in signoff/pending:
+the sign-off command draws each partition's 80 mW at one node at the
+partition's centre and reads 3.46% on VDD and 3.78% on VSS there, against
+the top's 2.0% share, while the partition draws its power through 1,820 via
+stacks on each rail. The project's own IR check, which draws it through
+those stacks, reads the top's own cells at 1.82% and 1.86% (`make
+own-ir-top`), and stands in for that part. Its verdict is SIGNOFF OPEN, and
+its release run fails on that item alone. Every own check passes. The
+integration notes (doc/integration.rst) say how to place, feed, clock, test
+and time the block, and tools/README.rst names the tools and which step
+each runs.
+
+## Release 1.0
+
+| | |
+|---|---|
+| commit | d442a25 |
+| run | `make signoff` from a clean clone of d442a25, then `signoff run --release` at each level (runs/017) |
+| verdicts | `srsf_ru` SIGNOFF PASS (whole run and release run); `srsf_top` SIGNOFF OPEN in its whole run, SIGNOFF FAIL in its release run, on `ir` alone |
+| databases | equal, byte for byte, to the build of 8efc604 whose figures stand below (runs/016) |
+
+1.0 is released from these databases without sign-off of the top, because
+its one miss is the sign-off command's model of a hardened partition's
+current, not a drop that the own check finds. The commits after d442a25 add
+the release records and documents, and correct the last line of `make
+signoff`, which at d442a25 read "every level signed off" after the top's
+open verdict.
 
 ## RTL freeze
 
@@ -46,7 +63,8 @@ ECO stage.
 ## Targets and results
 
 Figures come from the build of the flow of commit 8efc604, with
-`THREADS=8`, and its whole sign-off runs (runs/016). `signoff run --record`
+`THREADS=8`, and its whole sign-off runs (runs/016); the release run of
+d442a25 (runs/017) gave the same databases and the same figures. `signoff run --record`
 wrote each level's figures to runs/signoff.csv, and runs/signoff/ keeps the
 output of each run.
 
@@ -79,14 +97,22 @@ output of each run.
 - Top static IR drop in sign-off (`tool:` row in signoff/pending). The
   command places each partition's current at one node at the partition's
   centre and finds its worst drop there. The own check, with the current
-  drawn through the partition's via stacks, meets the top's share.
+  drawn through the partition's via stacks, meets the top's share. Three
+  meshes were tried against it (runs/015, runs/016).
 - The four mutant survivors (the partition's `in_reset` of the clock gate
   and the reset of `u_read_path.t_valid`, the top's `hold_slice` bit and
   `sending` of the energy output) are argued equivalent in the benches'
   notes; no test kills them.
-- The top's setup margin at func SS is 2.5 ps, on the pass-through bus and
-  the combiner; global routing ends with 476 gcell edges over their adjusted
-  capacity (all with free tracks) under the denser M8 mesh.
+- The top's setup margin at func SS is 2.5 ps, on the pass-through bus's
+  first stage; global routing ends with 476 gcell edges over their adjusted
+  capacity (all with free tracks) under the denser M8 mesh, and detailed
+  routing is clean.
+- Known blemishes left in the flow, since any edit there rebuilds both
+  levels: the comments in both levels' settings still give a 30 ps
+  port-register window (the specification's number is 35.7 ps, which the
+  checks use), and a session with two corners loaded writes its extracted
+  parasitics to a file whose name holds a space (`extracted_slow fast.spef`),
+  which nothing reads.
 
 ## Layout of the repository
 
