@@ -53,5 +53,9 @@ die area                               21,770 um2    127,217 um2
 cell area                              8,016 um2     10,499 um2
 =====================================  ============  ============
 
-Not run at the release: ``make views`` in the clone (it ran in the working
-tree on the same databases, and its view checks passed).
+``make views`` then ran in the same clone on the release databases: it wrote
+the hand-off views of both levels and its checks passed::
+
+    check_withdrawn: PASS, fakeram_256x128 in none of 24 files (4 netlist, 2 GDS, 2 LEF, 6 Liberty, 6 SPEF, 4 SDC)
+    check_views: srsf_ru: PASS, 16 checks, 566 ports
+    check_views: srsf_top: PASS, 5 checks, 1364 ports
