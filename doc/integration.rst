@@ -10,7 +10,9 @@ what the chip team needs to place, feed, clock, test and time the block.
 
 Every measured figure below comes from the build of 8efc604 (the later
 commits change no part of the flow) and names the run that made it. Two
-builds of that commit gave the same databases. The sign-off runs are
+builds of that commit gave the same databases, and so did the release build
+of 1.0 (commit d442a25, ``make signoff`` from a clean clone), whose sign-off
+runs gave the same figures. The sign-off runs are
 ``srsf_ru-final`` and ``srsf_top-final``, the ``signoff`` command on each
 level's final layout, the partition first. Figures that rest on the
 typical-only view of ``fakeram_256x64`` are estimates, and the tables say

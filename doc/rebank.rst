@@ -85,7 +85,9 @@ estimate for the same reason.
 Measured results
 ----------------
 
-Both results come from the build of 8efc604.
+Both results come from the build of 8efc604. The release build of 1.0
+(commit d442a25) gave the same databases and the same figures, and its
+hand-off views passed the same withdrawn-macro check.
 
 Withdrawn macro
 ~~~~~~~~~~~~~~~
