@@ -16,7 +16,7 @@ proc load_stage { odb } {
 proc extract_and_constrain { } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/extracted_$::env(CORNERS).spef
+  set spef $::env(RESULTS_DIR)/extracted_[join $::env(CORNERS) _].spef
   write_spef $spef
   # one set of rules serves every corner, but each corner reads it
   foreach corner $::env(CORNERS) {

@@ -33,7 +33,8 @@ proc passthru_bus_nets { } {
 
 # Repair put single-size repeaters on the long wires of the bus over the
 # partitions, and sign-off found slow edges behind them. Each repeater that
-# drives more than 40 um of wire gets the largest drive of its kind.
+# drives more than 40 um of wire and is smaller than x8 becomes INVx8 or
+# BUFx12f of its flavour.
 set ::eco_moved_nets {}
 proc upsize_bus_repeaters { bus } {
   set block [ord::get_db_block]

@@ -58,7 +58,7 @@ export MEMORY_CLOCK_PINS = fakeram_256x64/clk
 export CLOCK_GATE_MAX_SINKS = 48
 export CLOCK_GATE_MAX_SPAN = 40
 # The tree builder spends skew on setup unless bounded, and port registers
-# must stay within 30 ps of the mean arrival. SLVT buffers take the
+# must stay within 35.7 ps of the mean arrival. SLVT buffers take the
 # partition's insertion at SS from 247 ps in LVT to 204 ps, and 5% of
 # variation on each side of a path between the levels grows with it.
 export CTS_BUFFERS = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
