@@ -45,3 +45,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 016-signoff srsf_top,final,2.5,0.0,9.7,476,0,10499
 017-release srsf_ru,final,5.8,0.0,9.6,,0,8016
 017-release srsf_top,final,2.5,0.0,9.7,476,0,10499
+018-clean-671b307 srsf_ru,final,5.8,0.0,9.6,,0,8016
+018-clean-671b307 srsf_top,final,2.5,0.0,9.7,242,0,10499

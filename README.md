@@ -64,7 +64,10 @@ ECO stage.
 
 Figures come from the build of the flow of commit 8efc604, with
 `THREADS=8`, and its whole sign-off runs (runs/016); the release run of
-d442a25 (runs/017) gave the same databases and the same figures. `signoff run --record`
+d442a25 (runs/017) and `make signoff` from a clean clone of 671b307
+(runs/018), whose flow differs only in comments and in the name of one
+unread file, gave the same final DEFs and netlists (their GDS files differ
+only in the stream's date fields) and the same figures. `signoff run --record`
 wrote each level's figures to runs/signoff.csv, and runs/signoff/ keeps the
 output of each run.
 
@@ -98,21 +101,18 @@ output of each run.
   command places each partition's current at one node at the partition's
   centre and finds its worst drop there. The own check, with the current
   drawn through the partition's via stacks, meets the top's share. Three
-  meshes were tried against it (runs/015, runs/016).
+  meshes were tried against it (runs/015, runs/016), and the row was run
+  again with sign-off 1.6d on the build of 671b307, with the same figures at
+  the same nodes (runs/018).
 - The four mutant survivors (the partition's `in_reset` of the clock gate
   and the reset of `u_read_path.t_valid`, the top's `hold_slice` bit and
   `sending` of the energy output) are argued equivalent in the benches'
   notes; no test kills them.
 - The top's setup margin at func SS is 2.5 ps, on the pass-through bus's
-  first stage; global routing ends with 476 gcell edges over their adjusted
-  capacity (all with free tracks) under the denser M8 mesh, and detailed
-  routing is clean.
-- Known blemishes left in the flow, since any edit there rebuilds both
-  levels: the comments in both levels' settings still give a 30 ps
-  port-register window (the specification's number is 35.7 ps, which the
-  checks use), and a session with two corners loaded writes its extracted
-  parasitics to a file whose name holds a space (`extracted_slow fast.spef`),
-  which nothing reads.
+  first stage; global routing ends with 242 gcell edges over their adjusted
+  capacity by one track each (476 after its first pass, before repair), all
+  with free tracks, under the denser M8 mesh, and detailed routing is clean
+  (runs/018).
 
 ## Layout of the repository
 
@@ -156,6 +156,8 @@ runs 25 minutes (the top's layout checks 8, its lock, design, bench,
 coverage and mutant checks 7, its early run 3, the partition's three runs 7),
 and the slack steps, the floorplan checks and the own checks the remaining
 11. Its databases equalled those of the build that the figures come from.
+A clean clone of 671b307 passed it again, 15 of 15 steps in 53 minutes,
+beside a clean clone that ran `make signoff` (runs/018).
 `make signoff` rebuilds both levels to GDS and runs the sign-off command and
 the own checks on them.
 
