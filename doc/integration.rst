@@ -327,16 +327,16 @@ Static IR drop at the workload, with ideal supplies at the feed points, at
      - 0.339% (2.37 mV at ``memory_clock_buffer_2``, 20.52, 137.97)
      - 0.287% (2.01 mV at ``memory_clock_buffer_2``, 20.52, 137.7)
      - ``srsf_ru-final``, ``ir``
-   * - top, worst, partitions drawn at one node each
+   * - top, worst, each partition fed on its centre line
      - 2.0% (14 mV)
-     - 3.46% (24.2 mV at ``u_ru3``, 441.48, 102.06), open
-     - 3.78% (26.5 mV at ``u_ru2``, 315.432, 102.06), open
+     - 3.46% (24.2 mV at the node of ``u_ru3``, 441.48, 102.06), open
+     - 3.78% (26.5 mV at the node of ``u_ru2``, 315.432, 102.06), open
      - ``srsf_top-final``, ``ir``
-   * - top's own cells, partitions drawn at one node each
+   * - top's own cells, each partition fed on its centre line
      - 2.0%
      - 1.79% (12.5 mV in the east strip at 500.688, 102.87)
      - 1.60% (11.2 mV in the west strip at 4.374, 100.44)
-     - voltage maps of ``srsf_top-final``
+     - voltage files of ``srsf_top-final``, ``ir``
    * - top's own cells, partitions drawn through their via stacks
      - 2.0%
      - 1.82% (12.74 mV at 374.76, 197.91)
@@ -353,13 +353,98 @@ Static IR drop at the workload, with ideal supplies at the feed points, at
      - 1.09%, estimate
      - partition's worst plus the top's at the stacks
 
-The sign-off run sets each partition's power on the partition instance and
-its solver draws it at one node at the partition's centre, so its worst
-figure stands on the partitions' centres. The own check spreads each
-partition's current over its 1,820 stacks of each rail. No run solves both
-levels flat, so the last row adds the top's drop at the stacks to the
-partition's own worst drop. Every figure rests on the macro power from the
-view and the limits, so all of them are estimates.
+The sign-off run sets each partition's power on the partition instance. Its
+solver gives the instance's supply pin a single node on M1, placed at the
+average of the pin's shapes, and that node is the one listed in the voltage
+file. The node is joined without resistance to the midpoint of each shape of
+the pin, and the pin's shapes are the partition's 52 M5 straps of the rail,
+each one shape 189 um long. The whole partition current (113.95 mA, from
+79.76 mW at 0.7 V) therefore enters the top's grid at the straps' midpoints
+on the partition's centre line (y = 102.06) and flows along M5 to the nearest
+via stacks. The current file lists no resistor at the node, and on every
+partition and rail the current that enters at the 52 midpoints adds up to
+the partition current within 0.01%. The top's worst figures in the table
+are the drops at these nodes, and no other node of either rail reads above
+2.0%.
+
+``make ir-feed-share`` reads the sign-off run's current and voltage files
+and gives the share of each partition's current that passes through the
+stacks near its centre line. In the build of 671b307 (runs/018) the nearest
+row of stacks lies 0.92 um from the line on VDD (y = 102.98) and 1.78 um on
+VSS (y = 100.28). Within 6 um there are two rows on each rail, and within
+12 um there are five on VDD and four on VSS. The even share of the 1,820
+stacks is 62.6 uA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition, rail
+     - nearest row
+     - within 6 um
+     - within 12 um
+     - median stack
+     - node drop
+   * - ``u_ru0``, VDD
+     - 55.3%
+     - 76.4%
+     - 94.1%
+     - 4.5 uA
+     - 3.21%
+   * - ``u_ru1``, VDD
+     - 55.0%
+     - 75.7%
+     - 92.9%
+     - 4.6 uA
+     - 3.37%
+   * - ``u_ru2``, VDD
+     - 55.9%
+     - 77.1%
+     - 95.1%
+     - 4.3 uA
+     - 3.08%
+   * - ``u_ru3``, VDD
+     - 54.8%
+     - 75.5%
+     - 92.6%
+     - 4.8 uA
+     - 3.46%
+   * - ``u_ru0``, VSS
+     - 46.9%
+     - 75.9%
+     - 91.0%
+     - 5.4 uA
+     - 3.73%
+   * - ``u_ru1``, VSS
+     - 47.3%
+     - 76.8%
+     - 92.2%
+     - 4.4 uA
+     - 3.58%
+   * - ``u_ru2``, VSS
+     - 46.8%
+     - 75.8%
+     - 90.7%
+     - 5.7 uA
+     - 3.78%
+   * - ``u_ru3``, VSS
+     - 47.6%
+     - 77.5%
+     - 93.2%
+     - 3.7 uA
+     - 3.37%
+
+From 284 to 383 stacks of each partition and rail carry some of the top's
+own current through the partition's straps, against the feed (1.3 to 2.1
+mA), so the stack currents add up to 116.6 to 118.2 mA and not to the
+partition current. The shares above count that current with its sign.
+
+A partition draws its current through all of its stacks, not at its centre
+line, so the sign-off figure for the top is open under a ``tool:`` row. The
+own check spreads each partition's current over its 1,820 stacks of each
+rail and stands in for it. No run solves both levels flat, so the last row
+adds the top's drop at the stacks to the partition's own worst drop. Every
+figure rests on the macro power from the view and the limits, so all of
+them are estimates.
 
 Power at the workload (``+test=workload`` in function mode, TT, core clock
 at 714 ps and fabric clock at 1.43 ns):
