@@ -129,5 +129,5 @@ ci-own-srsf_top: ci-flow-srsf_top
 # every own check fails on its bad input
 ci-own-fail:
 	@echo "ci: own checks on their bad inputs"
-	$(MAKE) --no-print-directory own-fail check-fail check-fail-views OWN=$(CI_OUT)/own
+	$(MAKE) --no-print-directory own-fail check-fail check-fail-views ir-feed-share-case power-units-case OWN=$(CI_OUT)/own
 	@touch $(MARKS)/own-fail.pass

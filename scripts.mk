@@ -210,6 +210,21 @@ own-ir-case:
 	@$(MAKE) --no-print-directory own-ir-top IR_OUT=$(OWN)/cases/ir IR_LABEL=own_ir_case \
 	  IR_FEEDS=$(OWN_CASES)/top_ir_one_bump.toml IR_LIMIT_PCT=10
 
+# where the sign-off IR run feeds each partition's current into the top's grid
+IR_FEED_DIR ?= build/signoff/$(TOP)-final/ir
+IR_FEED_DEF ?= build/$(TOP)/final.def
+IR_FEED_PARTITION_DEF ?= build/$(RU)/final.def
+IR_FEED_CASES := tests/cases/ir_feed_share
+.PHONY: ir-feed-share ir-feed-share-case
+ir-feed-share:
+	@$(PYTHON) scripts/ir_feed_share.py $(IR_FEED_DIR) $(IR_FEED_DEF) --partition-def $(IR_FEED_PARTITION_DEF) \
+	  --master $(RU) --limit-pct $(IR_LIMIT_PCT)
+# a current file without its Current column
+ir-feed-share-case:
+	@$(call own_expect_fail,$(PYTHON) scripts/ir_feed_share.py $(IR_FEED_CASES)/ir $(IR_FEED_CASES)/top.def \
+	  --partition-def $(IR_FEED_CASES)/partition.def --rails VDD,no column Current,ir_feed_share)
+	@echo "ir-feed-share-case: the script failed on its bad input, as expected"
+
 own-fail:
 	@$(call own_expect_fail,$(PYTHON) scripts/scan_shift.py --netlist $(OWN_CASES)/scan_bad.v --top own_scan_bad \
 	  --config $(OWN_CASES)/scan.mk $(foreach file,$(SIM_MODELS),--model $(file)) --clock clk \
@@ -227,3 +242,18 @@ own-fail:
 	@$(call own_expect_fail,$(PYTHON) scripts/merge_gate_copies.py $(OWN_CASES)/gate_copy_function_bad.v \
 	  $(OWN)/cases/gate_copy_function_bad.v $(foreach lib,$(SLOW_LIBS),--lib $(lib)),pin ENA comes from,merge_gate_copies)
 	@echo "own-fail: every own check failed on its bad input, as expected"
+
+# sign-off power by unit, with register load and clock gate open shares
+POWER_UNITS_BUILD ?= build
+POWER_UNITS_OUT ?= $(OWN)/power_units
+POWER_UNITS_CASES := tests/cases/power_units
+.PHONY: power-units power-units-case
+power-units:
+	@for level in $(RU) $(TOP); do \
+	  $(PYTHON) scripts/power_units.py --level $$level --signoff $(POWER_UNITS_BUILD)/signoff/$$level-final \
+	    --netlist $(POWER_UNITS_BUILD)/$$level/final.v --out $(POWER_UNITS_OUT)/$$level.txt || exit 1; \
+	done
+power-units-case:
+	@$(call own_expect_fail,$(PYTHON) scripts/power_units.py --level srsf_bad --signoff $(POWER_UNITS_CASES)/srsf_bad-final \
+	  --netlist $(POWER_UNITS_CASES)/srsf_bad.v,no activity for state,power_units)
+	@echo "power-units-case: the script failed on its bad input, as expected"
