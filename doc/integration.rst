@@ -22,7 +22,8 @@ Views
 -----
 
 ``make views`` writes the hand-off views of both levels from their final
-databases into ``build/views/srsf_top/`` and ``build/views/srsf_ru/``.
+databases (``6_final.odb``, with ``final.gds``) into ``build/views/srsf_top/``
+and ``build/views/srsf_ru/``.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +32,8 @@ databases into ``build/views/srsf_top/`` and ``build/views/srsf_ru/``.
      - top ``srsf_top``
      - partition ``srsf_ru``
    * - GDS
-     - ``srsf_top.gds``, with the partitions' layout merged in
-     - ``srsf_ru.gds``
+     - ``srsf_top.gds``, with the macros' and the partitions' layouts merged in
+     - ``srsf_ru.gds``, with the macros' layouts merged in
    * - DEF
      - ``build/srsf_top/final.def``
      - ``build/srsf_ru/final.def``
@@ -55,13 +56,23 @@ databases into ``build/views/srsf_top/`` and ``build/views/srsf_ru/``.
      - ``srsf_top_func.sdc``, ``srsf_top_shift.sdc``
      - ``srsf_ru_func.sdc``, ``srsf_ru_shift.sdc``
 
-The SDC views are the sign-off modes' files. They source the level's ports
+The SDC views are the sign-off modes' files, joined in the order that the
+level's sign-off configuration lists them. They source the level's ports
 file, the top's crossings file and the variation file from the project's
 root, as the constraints chapter describes, and the ports files count every
 budget from the mean register arrival through the ``at_mean_arrival`` helper
 of the sign-off command. The top's SPEF holds the top's own nets only, so a
 flat timing run reads the partition's SPEF once for each of the four
 instances.
+
+Each corner is written in a session of its own with only that corner's
+libraries loaded, and the flow constraints are read without
+``set_driving_cell``, so that no port driver is counted into the arcs. The
+partition's Liberty views are written in the same way as the abstract that
+the top is built with (``build/srsf_ru/abstract``). The netlist with supply
+pins also holds the taps, fill cells and decaps, which the plain netlist
+leaves out, as the final netlist does. The PDK has one set of extraction
+rules, so the three SPEF files come from the same extraction.
 
 In the build of 8efc604 ``make views`` ended with ``exit 0``, and its view
 check held the views to the routed levels::
