@@ -11,7 +11,10 @@ module srsf_lane (
   input  logic [17:0] product_q,
   input  logic        sum_valid,
   input  logic        sum_start,
+  input  logic        sum_end,
   input  logic [3:0]  window_shift,
+  input  logic        shift_valid,
+  input  logic        square_valid,
   input  logic        energy_valid,
   input  logic        energy_first,
   input  logic        energy_last,
@@ -19,6 +22,10 @@ module srsf_lane (
 );
 
   logic gated_clk;
+  logic window_clk;
+  logic shift_clk;
+  logic square_clk;
+  logic energy_clk;
 
   // phase
   logic [5:0]         step_raw;
@@ -111,6 +118,40 @@ module srsf_lane (
     .in_reset    (~rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
+  );
+
+  // The energy stages run once a window, about one cycle in twelve, so each
+  // has its own gate and holds between windows.
+  srsf_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (sum_valid & sum_end),
+    .in_reset    (~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  srsf_clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (shift_valid),
+    .in_reset    (~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
+  srsf_clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (square_valid),
+    .in_reset    (~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (square_clk)
+  );
+
+  srsf_clock_gate u_energy_gate (
+    .clk         (clk),
+    .enable      (energy_valid),
+    .in_reset    (~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (energy_clk)
   );
 
   // phase step, ncs x 24 / n_cs_max mod 24
@@ -243,7 +284,7 @@ module srsf_lane (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge window_clk) begin
     win_i <= sum_i;
     win_q <= sum_q;
   end
@@ -254,7 +295,7 @@ module srsf_lane (
     shifted_q = win_q >>> window_shift;
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge shift_clk) begin
     sat_i <= saturate_16(shifted_i);
     sat_q <= saturate_16(shifted_q);
   end
@@ -272,7 +313,7 @@ module srsf_lane (
   end
 
   // bit 1 of a square is always 0
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge square_clk) begin
     square_i_high <= {square_i_high_now[14:2], square_i_high_now[0]};
     square_q_high <= {square_q_high_now[14:2], square_q_high_now[0]};
     square_i_cross <= byte_i_high * $signed({1'b0, byte_i_low});
@@ -293,15 +334,14 @@ module srsf_lane (
     energy_next = energy_sum[32] ? 32'hffff_ffff : energy_sum[31:0];
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (energy_valid)
-      energy_acc <= energy_next;
+  always_ff @(posedge energy_clk) begin
+    energy_acc <= energy_next;
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge energy_clk) begin
     if (!rst_n)
       energy <= '0;
-    else if (energy_valid && energy_last)
+    else if (energy_last)
       energy <= energy_next;
   end
 

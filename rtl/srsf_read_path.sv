@@ -38,7 +38,10 @@ module srsf_read_path
   output logic [17:0]             product_q,
   output logic                    sum_valid,
   output logic                    sum_start,
+  output logic                    sum_end,
   output logic [3:0]              window_shift,
+  output logic                    shift_valid,
+  output logic                    square_valid,
   output logic                    energy_valid,
   output logic                    energy_first,
   output logic                    energy_last,
@@ -524,6 +527,7 @@ module srsf_read_path
   assign phase_first = x_first;
   assign sum_valid = r_valid;
   assign sum_start = r_start;
+  assign sum_end = r_end;
 
   // window results
   always_ff @(posedge clk) begin
@@ -567,6 +571,8 @@ module srsf_read_path
     pass_done_number <= e_pass;
   end
 
+  assign shift_valid = w_valid;
+  assign square_valid = q_valid;
   assign energy_first = e_first;
   assign energy_last = e_last;
 

@@ -128,7 +128,10 @@ module srsf_ru
   logic [17:0]                product_q;
   logic                       sum_valid;
   logic                       sum_start;
+  logic                       sum_end;
   logic [3:0]                 window_shift;
+  logic                       shift_valid;
+  logic                       square_valid;
   logic                       lane_energy_valid;
   logic                       lane_energy_first;
   logic                       lane_energy_last;
@@ -310,7 +313,10 @@ module srsf_ru
     .product_q        (product_q),
     .sum_valid        (sum_valid),
     .sum_start        (sum_start),
+    .sum_end          (sum_end),
     .window_shift     (window_shift),
+    .shift_valid      (shift_valid),
+    .square_valid     (square_valid),
     .energy_valid     (lane_energy_valid),
     .energy_first     (lane_energy_first),
     .energy_last      (lane_energy_last),
@@ -332,7 +338,10 @@ module srsf_ru
       .product_q    (product_q),
       .sum_valid    (sum_valid),
       .sum_start    (sum_start),
+      .sum_end      (sum_end),
       .window_shift (window_shift),
+      .shift_valid  (shift_valid),
+      .square_valid (square_valid),
       .energy_valid (lane_energy_valid),
       .energy_first (lane_energy_first),
       .energy_last  (lane_energy_last),
