@@ -132,3 +132,11 @@ sources.VSS = [["M9", 5.08, 52.0], ["M9", 5.08, 54.0], ["M9", 5.08, 56.0], ["M9"
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "an AHB-Lite slave treats NONSEQ and SEQ transfers alike, so only ahb_htrans[1] tells a transfer from IDLE or BUSY"
+
+# The block's logic power may reach 169.7 mW at the workload, 10% below the
+# 188.6 mW of release 1.0, shared as 34.9 mW a partition and 30.0 mW for the
+# top's own logic (4 x 34.9 + 30.0 = 169.6).
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 30.0
