@@ -134,9 +134,9 @@ names = ["ahb_htrans[0]"]
 reason = "an AHB-Lite slave treats NONSEQ and SEQ transfers alike, so only ahb_htrans[1] tells a transfer from IDLE or BUSY"
 
 # The block's logic power may reach 169.7 mW at the workload, 10% below the
-# 188.6 mW of release 1.0, shared as 34.9 mW a partition and 30.0 mW for the
-# top's own logic (4 x 34.9 + 30.0 = 169.6).
+# 188.6 mW of release 1.0, shared as 34.6 mW a partition and 31.1 mW for the
+# top's own logic (4 x 34.6 + 31.1 = 169.5).
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
-max = 30.0
+max = 31.1
