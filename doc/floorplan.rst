@@ -173,8 +173,20 @@ the DU pins. With the two groups 40 um apart about the centre, the sorter
 (2,760 um2 of cells) had found no room in the band and was strung down the
 channel between ``u_ru1`` and ``u_ru2`` to the south strip and back. That
 channel still takes some of the band's logic, as it lies under the middle of
-the band: 2,310 of the sorter's 16,682 cells and 889 of the energy sum's
-1,099 stand there in the final layout.
+the band. In the final layout of release 1.1, 5,707 of the sorter's 16,535
+cells and 364 of the energy sum's 1,258 stand there (2,310 and 889 in 1.0),
+and the tightest gcell of global routing (119%) lies at the channel's mouth,
+at (259.9, 194.9) um.
+
+An exclusive region for the energy sum and the sorter over the band's full
+height, ending at the first north pin of ``u_ru2`` and sized from their
+3,064.7 um2 of cells at 72% (x = 201.744 to 281.394 um), empties the
+channel. The band then lacks room for the threshold words of ``u_regs``, the
+sequencer or the partitions' configuration stages, which move into the
+strips or the egress group's pin channels. Fifteen placements with such
+fences cost 39 to 165 ps of setup at global route, or overflowed 377 to
+8,320 gcell edges, against -18.9 ps and 242 edges without a fence from the same netlist (run record
+021), so the floorplan keeps no fence there.
 
 The macros' row (y = 207.36 um) is the highest that puts their M4 pins on M4
 tracks, since the router reaches no macro pin off its tracks. The 9.72 um
