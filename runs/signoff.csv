@@ -5,6 +5,7 @@ srsf_ru-final,die_area_um2,21770.4
 srsf_ru-final,excepted_endpoints,0
 srsf_ru-final,exceptions,4
 srsf_ru-final,hold_slack_ns,0.008924
+srsf_ru-final,logic_power_mw,32.4913
 srsf_ru-final,period_ns,0.714
 srsf_ru-final,power_mw,72.5814
 srsf_ru-final,setup_slack_ns,0.00575
@@ -19,6 +20,7 @@ srsf_top-final,die_area_um2,127217
 srsf_top-final,excepted_endpoints,348
 srsf_top-final,exceptions,10
 srsf_top-final,hold_slack_ns,0.009904
+srsf_top-final,logic_power_mw,30.7363
 srsf_top-final,max_delays_ns,10.714
 srsf_top-final,period_ns,0.714
 srsf_top-final,power_mw,361.055
