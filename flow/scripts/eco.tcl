@@ -101,6 +101,14 @@ if { $setup < 0 || $hold < 0 || $slews > 0 } {
     unset_dont_touch $bus
   }
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+  # Hold buffers inserted here can drive the long nets to the band macros'
+  # pins with too slow an edge (two of them in 1.1, 360 ps against 320 ps),
+  # so the slew repair runs once more after the timing repair.
+  if { [sta::max_slew_violation_count] > 0 } {
+    if { [llength $bus] } { set_dont_touch $bus }
+    repair_design
+    if { [llength $bus] } { unset_dont_touch $bus }
+  }
   cap_slvt $::env(SLVT_SHARE) $::env(SLVT_SWAP_MARGIN)
   detailed_placement
   destroy_moved_wires
@@ -111,7 +119,11 @@ if { $setup < 0 || $hold < 0 || $slews > 0 } {
   check_placement
 
   extract_and_constrain
-  utl::info FLW 971 "after the ECO: setup [format %.1f [sta::worst_slack -max]], hold [format %.1f [sta::worst_slack -min]]"
+  set slews [sta::max_slew_violation_count]
+  utl::info FLW 971 "after the ECO: setup [format %.1f [sta::worst_slack -max]], hold [format %.1f [sta::worst_slack -min]], $slews slew violations"
+  if { $slews > 0 } {
+    utl::error FLW 975 "$slews slew violations left after the ECO"
+  }
 } else {
   utl::info FLW 972 "no timing violation, the routed database is kept"
 }
