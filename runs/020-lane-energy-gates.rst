@@ -46,21 +46,21 @@ the 1.0 floorplan (both in the working build at f019354)::
     partition, SIGNOFF FAIL on record alone (power_mw 72.581, recorded as 79.764)
     top, power 4 of 4 items passed, slack 36 of 36 items passed
 
-=======================================  ========  ========
-figure                                   1.0       020
-=======================================  ========  ========
-partition power                          79.76     72.58
-partition logic power                    39.68     32.49
-partition flops, mW                      14.96     11.01
-partition clock tree, mW                 4.43      3.70
-partition data repeaters, mW             3.71      2.99
-lane, mean of eight, mW                  3.03      2.32
-top power                                388.93    361.06
-top's own logic power                    29.88     30.74
-block logic power (4 x partition + top)  188.6     160.7
-partition setup / hold, ps               +5.8 / +9.6   +5.8 / +8.9
-top setup / hold, ps                     +2.5 / +9.7   +8.0 / +10.0
-=======================================  ========  ========
+=======================================  ============  ============
+figure                                   1.0           020
+=======================================  ============  ============
+partition power                          79.76         72.58
+partition logic power                    39.68         32.49
+partition flops, mW                      14.96         11.01
+partition clock tree, mW                 4.43          3.70
+partition data repeaters, mW             3.71          2.99
+lane, mean of eight, mW                  3.03          2.32
+top power                                388.93        361.06
+top's own logic power                    29.88         30.74
+block logic power (4 x partition + top)  188.6         160.7
+partition setup / hold, ps               +5.8 / +9.6   +5.75 / +8.9
+top setup / hold, ps                     +2.5 / +9.7   +7.8 / +9.9
+=======================================  ============  ============
 
 The block's logic power is 14.8% below 1.0, against a goal of 10%. The
 top's own logic moved by +0.86 mW with no change of its RTL: its clock tree

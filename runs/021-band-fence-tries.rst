@@ -81,15 +81,15 @@ Five more tries started from E, with the new partition's views not yet in
 them (the partition of 671b307), each placed, clock-treed and routed
 globally with ``THREADS=6``:
 
-=======  =====================================================  ================  =========  ==============  ========  ===========
-try      change from E                                          placement         tree       global route    overflow  tightest
-=======  =====================================================  ================  =========  ==============  ========  ===========
-K        thresholds fenced at 72% in the band west of the fence  not recorded      -1,179.8   not run
-L        as K, the fence at 80%                                 not recorded      -295.0     not run
-M        the fence takes the middle channel above y = 140 um    +0.05             -57.2      -52.1, -52.5    518       121%, (285.0, 194.9)
-N        the fence takes the middle channel above y = 100 um    +11.8             stopped    not run
-P        thresholds fenced into the middle channel at 80%       stopped: the region is 124% full at global placement
-=======  =====================================================  ================  =========  ==============  ========  ===========
+===  ======================================================  ============  ========  ============  ========  ====================
+try  change from E                                           placement     tree      global route  overflow  tightest
+===  ======================================================  ============  ========  ============  ========  ====================
+K    thresholds fenced at 72% in the band west of the fence  not recorded  -1,179.8  not run
+L    as K, the sorter fence at 80%                           not recorded  -295.0    not run
+M    the fence takes the middle channel above y = 140 um     +0.05         -57.2     -52.1, -52.5  518       121%, (285.0, 194.9)
+N    the fence takes the middle channel above y = 100 um     +11.8         stopped   not run
+P    thresholds fenced into the middle channel at 80%        stopped
+===  ======================================================  ============  ========  ============  ========  ====================
 
 A fence of their own moved the threshold words 40 to 80 um from the
 registers that write and read them (``request_address``, ``port_bank``,
@@ -97,7 +97,7 @@ registers that write and read them (``request_address``, ``port_bank``,
 needed 1.9 ns (K). Giving the fence the middle channel's north end (M) met
 setup after placement, but global routing overflowed 518 edges in front of
 ``u_ru2``'s north pins. In N the clock tree's repair stopped with an error
-after 616 s. The threshold words do not fit the channel at 80% (P).
+after 616 s. The threshold words do not fit the channel at 80%: the region was 124% full at global placement, which stopped (P).
 
 Decision
 --------
