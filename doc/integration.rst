@@ -8,15 +8,66 @@ two clocks, two resets, the scan controls, a bump array on its M9 mesh and
 the signal interfaces described in the interface chapter. This chapter gives
 what the chip team needs to place, feed, clock, test and time the block.
 
-Every measured figure below comes from the build of 8efc604 (the later
-commits change no part of the flow) and names the run that made it. Two
-builds of that commit gave the same databases, and so did the release build
-of 1.0 (commit d442a25, ``make signoff`` from a clean clone), whose sign-off
-runs gave the same figures. The sign-off runs are
-``srsf_ru-final`` and ``srsf_top-final``, the ``signoff`` command on each
-level's final layout, the partition first. Figures that rest on the
-typical-only view of ``fakeram_256x64`` are estimates, and the tables say
-so.
+Every measured figure below comes from the whole sign-off runs and the own
+checks of the release build of 1.1 (commit f434ff7, ``make signoff`` from a
+clean clone, run record 022) and names the run that made it. ``make views``
+ran in the same clone on the release databases. The sign-off runs are ``srsf_ru-final`` and
+``srsf_top-final``, the ``signoff`` command on each level's final layout,
+the partition first. Figures of 1.0 come from the clean build of 671b307,
+which equals 1.0, or from the build of 8efc604 where the text names it.
+Figures that rest on the typical-only view of ``fakeram_256x64`` are
+estimates, and the tables say so.
+
+Changes from 1.0
+----------------
+
+Release 1.1 lowers the partition's power. Each of its eight lanes has four
+more clock gates (window copy, shift and saturation, squares, energy), so
+that its energy stages load only at a window end, and the read path gives
+the lanes three more strobes (``sum_end``, ``shift_valid``, ``square_valid``)
+to open them (runs/020). No port of either level changed its name or width,
+and the floorplan, the power grid and the constraints are those of 1.0.
+The partition was laid out again, its timing views and LEF were written
+again, and the top was built again against them.
+
+=================================================  ===============  ===============
+figure                                             1.0              1.1
+=================================================  ===============  ===============
+clock gates in the partition (from the RTL)        154 (11)         141 (43)
+partition power at the workload, TT                79.76 mW         72.58 mW
+partition logic power, macros aside                39.68 mW         32.49 mW
+top's own logic power                              29.88 mW         30.74 mW
+block logic power (4 x partition + top)            188.6 mW         160.7 mW
+block power at the workload, TT                    388.93 mW        361.06 mW
+partition worst setup, ``func`` SS                 +5.8 ps          +5.75 ps
+partition worst hold, ``func`` FF                  +9.6 ps          +8.9 ps
+top worst setup, ``func`` SS                       +2.5 ps          +7.8 ps
+top worst hold, ``func`` FF                        +9.7 ps          +9.9 ps
+insertion delay of the partition's slow view       206.6 ps         195.3 ps
+top ``core_clk`` mean insertion, SS                397.7 ps         338.0 ps
+top ``fabric_clk`` mean insertion, SS              93.5 ps          104.9 ps
+=================================================  ===============  ===============
+
+The top's own logic draws 0.86 mW more, because its clock tree and hold
+buffers were built again against the new partition. The top's worst setup
+path now runs from ``du_axis_tready`` into ``u_egress.out_reserved[1]``.
+After its timing repair the ECO stage runs the slew repair once more and
+fails if a slew violation is left, because two hold buffers of the top
+(``hold28374`` and ``hold28378``) had driven write data of
+``u_egress.g_macro[0]`` and ``[2]`` at 360 ps against the 320 ps limit at SS.
+
+The pin placer put the pins of both levels again. In the partition 512 of
+the 566 pins moved, every one on the south edge and 381 of the 435 on the
+north edge, where ``hold_req_*``, ``scan_en``, ``scan_out`` and a few others
+kept their places. The largest move is 15.648 um (``seq_ncs[21]``). At the
+top 802 of the 1,364 pins moved: every ``ruN_axis_*`` and ``du_axis_*`` pin,
+``core_rst_n``, and most ``ahb_*``, ``scan_in`` and ``scan_out`` pins within
+their spans (``scan_in[36]`` by 76.416 um, the largest move). The
+``ruN_axis_*`` controls now stand east of ``tdata``, and ``du_axis_*`` spans
+x = 410.896 to 427.664 instead of 412.944 to 436.752. The U-plane pins, both
+clocks, ``fabric_rst_n``, ``scan_en`` and ``scan_mode`` stayed. The chip must
+take its pin assignment from the 1.1 DEF (the section Pins) and balance its
+tree against the insertion delays of the section Clocks.
 
 Views
 -----
@@ -74,8 +125,8 @@ pins also holds the taps, fill cells and decaps, which the plain netlist
 leaves out, as the final netlist does. The PDK has one set of extraction
 rules, so the three SPEF files come from the same extraction.
 
-In the build of 8efc604 ``make views`` ended with ``exit 0``, and its view
-check held the views to the routed levels::
+In the release clone of 1.1 ``make views`` ended with ``exit 0``, and its
+view check held the views to the routed levels::
 
     check_withdrawn: PASS, fakeram_256x128 in none of 24 files (4 netlist, 2 GDS, 2 LEF, 6 Liberty, 6 SPEF, 4 SDC)
     check_views: srsf_ru: PASS, 16 checks, 566 ports
@@ -190,7 +241,7 @@ placer chose it within the span.
    * - ``ru0_axis_*``
      - south, M7
      - x = 31.632 to 48.272
-     - west to east: ``tvalid``, ``tlast``, ``tready``, ``tdata[127]`` to ``tdata[0]``, at a pitch of 0.128 um
+     - west to east: ``tdata[127]`` to ``tdata[0]``, ``tvalid``, ``tlast``, ``tready``, at a pitch of 0.128 um
    * - ``ru1_axis_*``
      - south, M7
      - x = 157.584 to 174.224
@@ -221,7 +272,7 @@ placer chose it within the span.
      -
    * - ``core_rst_n``, ``scan_mode``, ``scan_en``, ``core_clk``
      - north, M7
-     - x = 211.088, 219.920, 220.048, 253.328
+     - x = 207.376, 219.920, 220.048, 253.328
      -
    * - ``scan_in``, ``scan_out``
      - north, M7
@@ -229,7 +280,7 @@ placer chose it within the span.
      - free
    * - ``du_axis_*``
      - north, M7
-     - x = 412.944 to 436.752
+     - x = 410.896 to 427.664
      - free
 
 The supply pins are the ends of the M9 straps (2.0 um wide) at the north and
@@ -239,10 +290,11 @@ section Power gives.
 
 The partition's pins, for a team that places ``srsf_ru`` on its own, are M5
 shapes 0.024 um wide and 0.084 um deep. On its south edge
-``ru_axis_tvalid``, ``ru_axis_tlast`` and ``ru_axis_tready`` stand at
-x = 27.276, 27.372 and 27.468, followed by ``ru_axis_tdata[127]`` to
-``ru_axis_tdata[0]`` from x = 27.564 to 39.756 at a pitch of 0.096 um. All
-other signal pins are on its north edge between x = 23.244 and 90.732. Its
+``ru_axis_tdata[127]`` to ``ru_axis_tdata[0]`` stand from x = 27.276 to
+39.468 at a pitch of 0.096 um, followed by ``ru_axis_tvalid``,
+``ru_axis_tlast`` and ``ru_axis_tready`` at x = 39.564, 39.660 and 39.756.
+All other signal pins are on its north edge between x = 23.244 and 90.732,
+and the partition's LEF gives each one's place. Its
 supply pins are its 52 VDD and 52 VSS M5 straps over its full height.
 
 Routing layers
@@ -262,8 +314,8 @@ M8, M9   power mesh only                    not used
 
 The partition obstructs M1 to M5 over its whole outline, so the top crosses
 it on M6 and M7 only. No layer up to M9 is left free for the chip over the
-block. The routed wire of the top is 996,594 um (M6 323,558 um, the largest
-share) and that of a partition 323,508 um (sign-off ``routing``,
+block. The routed wire of the top is 1,036,159 um (M6 346,763 um, the largest
+share) and that of a partition 324,086 um (sign-off ``routing``,
 ``srsf_top-final`` and ``srsf_ru-final``).
 
 Power
@@ -335,33 +387,33 @@ Static IR drop at the workload, with ideal supplies at the feed points, at
      - run
    * - partition
      - 1.0% (7 mV)
-     - 0.339% (2.37 mV at ``memory_clock_buffer_2``, 20.52, 137.97)
-     - 0.287% (2.01 mV at ``memory_clock_buffer_2``, 20.52, 137.7)
+     - 0.324% (2.26 mV at ``memory_clock_buffer_1``, 20.196, 95.31)
+     - 0.312% (2.18 mV at ``hold6064``, 20.115, 137.7)
      - ``srsf_ru-final``, ``ir``
    * - top, worst, each partition fed on its centre line
      - 2.0% (14 mV)
-     - 3.46% (24.2 mV at the node of ``u_ru3``, 441.48, 102.06), open
-     - 3.78% (26.5 mV at the node of ``u_ru2``, 315.432, 102.06), open
+     - 3.15% (22.0 mV at the node of ``u_ru3``, 441.48, 102.06), open
+     - 3.44% (24.1 mV at the node of ``u_ru2``, 315.432, 102.06), open
      - ``srsf_top-final``, ``ir``
    * - top's own cells, each partition fed on its centre line
      - 2.0%
-     - 1.79% (12.5 mV in the east strip at 500.688, 102.87)
-     - 1.60% (11.2 mV in the west strip at 4.374, 100.44)
+     - 1.63% (11.4 mV in the east strip at 500.688, 102.87)
+     - 1.46% (10.2 mV in the west strip at 4.374, 100.44)
      - voltage files of ``srsf_top-final``, ``ir``
    * - top's own cells, partitions drawn through their via stacks
      - 2.0%
-     - 1.82% (12.74 mV at 374.76, 197.91)
-     - 1.86% (13.02 mV at 381.24, 198.18)
+     - 1.94% (13.59 mV at 374.166, 198.45)
+     - 1.76% (12.34 mV at 381.402, 198.18)
      - own check ``make own-ir-top``
    * - top at the partitions' via stacks
      -
-     - 0.81% (5.66 mV)
-     - 0.80% (5.62 mV)
+     - 0.74% (5.15 mV)
+     - 0.79% (5.55 mV)
      - own check ``make own-ir-top``
    * - both levels
      - 3%
-     - 1.15%, estimate
-     - 1.09%, estimate
+     - 1.06%, estimate
+     - 1.10%, estimate
      - partition's worst plus the top's at the stacks
 
 The sign-off run sets each partition's power on the partition instance. Its
@@ -369,22 +421,21 @@ solver gives the instance's supply pin a single node on M1, placed at the
 average of the pin's shapes, and that node is the one listed in the voltage
 file. The node is joined without resistance to the midpoint of each shape of
 the pin, and the pin's shapes are the partition's 52 M5 straps of the rail,
-each one shape 189 um long. The whole partition current (113.95 mA, from
-79.76 mW at 0.7 V) therefore enters the top's grid at the straps' midpoints
-on the partition's centre line (y = 102.06) and flows along M5 to the nearest
-via stacks. The current file lists no resistor at the node, and on every
-partition and rail the current that enters at the 52 midpoints adds up to
+each one shape 189 um long. The whole partition current (103.69 mA, from
+72.58 mW at 0.7 V) therefore enters the top's grid at the straps' midpoints
+on the partition's centre line (y = 102.06) and flows along M5 to the
+nearest via stacks. The current file lists no resistor at the node, and on
+every partition and rail the current that enters at the 52 midpoints adds up to
 the partition current within 0.01%. The top's worst figures in the table
 are the drops at these nodes, and no other node of either rail reads above
 2.0%.
 
 ``make ir-feed-share`` reads the sign-off run's current and voltage files
 and gives the share of each partition's current that passes through the
-stacks near its centre line. In the build of 671b307 (runs/018) the nearest
-row of stacks lies 0.92 um from the line on VDD (y = 102.98) and 1.78 um on
-VSS (y = 100.28). Within 6 um there are two rows on each rail, and within
-12 um there are five on VDD and four on VSS. The even share of the 1,820
-stacks is 62.6 uA.
+stacks near its centre line. The nearest row of stacks lies 0.92 um from
+the line on VDD (y = 102.98) and 1.78 um on VSS (y = 100.28). Within 6 um
+there are two rows on each rail, and within 12 um there are five on VDD and
+four on VSS. The even share of the 1,820 stacks is 57.0 uA.
 
 .. list-table::
    :header-rows: 1
@@ -398,56 +449,56 @@ stacks is 62.6 uA.
    * - ``u_ru0``, VDD
      - 55.3%
      - 76.4%
-     - 94.1%
-     - 4.5 uA
-     - 3.21%
+     - 94.2%
+     - 4.3 uA
+     - 2.92%
    * - ``u_ru1``, VDD
      - 55.0%
-     - 75.7%
-     - 92.9%
-     - 4.6 uA
-     - 3.37%
+     - 75.8%
+     - 93.0%
+     - 4.3 uA
+     - 3.07%
    * - ``u_ru2``, VDD
      - 55.9%
      - 77.1%
      - 95.1%
-     - 4.3 uA
-     - 3.08%
+     - 3.9 uA
+     - 2.80%
    * - ``u_ru3``, VDD
      - 54.8%
      - 75.5%
      - 92.6%
-     - 4.8 uA
-     - 3.46%
+     - 4.4 uA
+     - 3.15%
    * - ``u_ru0``, VSS
      - 46.9%
      - 75.9%
      - 91.0%
-     - 5.4 uA
-     - 3.73%
+     - 5.1 uA
+     - 3.39%
    * - ``u_ru1``, VSS
      - 47.3%
      - 76.8%
      - 92.2%
-     - 4.4 uA
-     - 3.58%
+     - 4.1 uA
+     - 3.26%
    * - ``u_ru2``, VSS
      - 46.8%
      - 75.8%
      - 90.7%
-     - 5.7 uA
-     - 3.78%
+     - 5.3 uA
+     - 3.44%
    * - ``u_ru3``, VSS
      - 47.6%
      - 77.5%
      - 93.2%
-     - 3.7 uA
-     - 3.37%
+     - 3.5 uA
+     - 3.07%
 
-From 284 to 383 stacks of each partition and rail carry some of the top's
-own current through the partition's straps, against the feed (1.3 to 2.1
-mA), so the stack currents add up to 116.6 to 118.2 mA and not to the
-partition current. The shares above count that current with its sign.
+From 291 to 397 stacks of each partition and rail carry some of the top's
+own current through the partition's straps, against the feed (1.25 to
+2.00 mA), so the stack currents add up to 106.19 to 107.68 mA and not to
+the partition current. The shares above count that current with its sign.
 
 A partition draws its current through all of its stacks, not at its centre
 line, so the sign-off figure for the top is open under a ``tool:`` row. The
@@ -467,19 +518,19 @@ at 714 ps and fabric clock at 1.43 ns):
      - power
      - run
    * - four partitions
-     - 319.1 mW (4 x 79.76 mW, each from the partition's own workload run)
+     - 290.3 mW (4 x 72.58 mW, each from the partition's own workload run)
      - ``srsf_top-final``, ``power``
    * - eight band macros
      - 40.0 mW (3.90 mW each from the view and 1.1 mW each from the limits)
      - ``srsf_top-final``, ``power``
    * - top's own cells
-     - 29.9 mW
+     - 30.7 mW
      - ``srsf_top-final``, ``power``
    * - whole block
-     - 388.9 mW over a run of 40,092.6 ns
+     - 361.1 mW over a run of 40,092.6 ns
      - ``srsf_top-final``, ``power``
    * - one partition
-     - 79.76 mW over a run of 19,428.3 ns, of it 40.08 mW in its eight macros and 4.96 mW in its clock tree
+     - 72.58 mW over a run of 19,428.3 ns, of it 40.09 mW in its eight macros and 4.19 mW in its clock tree
      - ``srsf_ru-final``, ``power``
 
 Each macro is taken at 5 mW, as the specification asks: its view charges
@@ -518,66 +569,66 @@ the timing reports of each corner (``timing/func/<corner>/sta.tsv``) of
      - port registers from the mean (limit)
    * - top ``core_clk``
      - SS
-     - 397.7 ps
-     - 366.4 to 425.1 ps
-     - 58.7 ps
-     - 19.6 ps (35.7 ps)
-   * - top ``core_clk``
-     - TT
-     - 311.7 ps
-     - 284.8 to 330.9 ps
-     - 46.1 ps
-     - 16.5 ps (35.7 ps)
-   * - top ``core_clk``
-     - FF
-     - 266.3 ps
-     - 240.5 to 282.7 ps
-     - 42.1 ps
-     - 15.3 ps (35.7 ps)
-   * - top ``fabric_clk``
-     - SS
-     - 93.5 ps
-     - 92.2 to 94.2 ps
-     - 2.0 ps
-     - 1.3 ps (71.4 ps)
-   * - top ``fabric_clk``
-     - TT
-     - 72.6 ps
-     - 70.9 to 73.6 ps
-     - 2.7 ps
-     - 1.7 ps (71.4 ps)
-   * - top ``fabric_clk``
-     - FF
-     - 61.3 ps
-     - 59.3 to 62.6 ps
-     - 3.2 ps
-     - 2.0 ps (71.4 ps)
-   * - partition ``core_clk``
-     - SS
-     - 204.3 ps
-     - 196.9 to 225.5 ps
-     - 28.6 ps
+     - 338.0 ps
+     - 322.1 to 363.7 ps
+     - 41.7 ps
      - 21.2 ps (35.7 ps)
+   * - top ``core_clk``
+     - TT
+     - 263.0 ps
+     - 247.6 to 291.9 ps
+     - 44.2 ps
+     - 23.1 ps (35.7 ps)
+   * - top ``core_clk``
+     - FF
+     - 222.6 ps
+     - 207.0 to 253.6 ps
+     - 46.6 ps
+     - 24.6 ps (35.7 ps)
+   * - top ``fabric_clk``
+     - SS
+     - 104.9 ps
+     - 102.9 to 105.8 ps
+     - 2.9 ps
+     - 1.9 ps (71.4 ps)
+   * - top ``fabric_clk``
+     - TT
+     - 82.3 ps
+     - 80.9 to 83.3 ps
+     - 2.4 ps
+     - 1.5 ps (71.4 ps)
+   * - top ``fabric_clk``
+     - FF
+     - 70.4 ps
+     - 69.1 to 71.3 ps
+     - 2.1 ps
+     - 1.3 ps (71.4 ps)
+   * - partition ``core_clk``
+     - SS
+     - 191.7 ps
+     - 184.1 to 202.1 ps
+     - 18.0 ps
+     - 10.4 ps (35.7 ps)
    * - partition ``core_clk``
      - TT
-     - 157.7 ps
-     - 149.7 to 171.5 ps
-     - 21.8 ps
-     - 13.8 ps (35.7 ps)
+     - 149.0 ps
+     - 142.1 to 158.0 ps
+     - 16.0 ps
+     - 9.0 ps (35.7 ps)
    * - partition ``core_clk``
      - FF
-     - 132.6 ps
-     - 124.1 to 142.7 ps
-     - 18.6 ps
-     - 10.1 ps (35.7 ps)
+     - 126.2 ps
+     - 119.4 to 135.5 ps
+     - 16.1 ps
+     - 9.3 ps (35.7 ps)
 
 The top's rows count its own 14,902 ``core_clk`` and 90 ``fabric_clk``
 registers, and the partition's rows its 6,108. The largest clock slew at a
-register is 34.5 ps at TT in the top and 35.0 ps in the partition, against
+register is 33.2 ps at TT in the top and 27.9 ps in the partition, against
 60 ps. Inside the top, buffers in front of each partition's clock pin bring
 the partitions' registers to the top's mean arrival (the floorplan chapter,
 section Clock tree). The partitions' timing views require a period of at
-least 701.8 ps at SS, so ``core_clk`` keeps 12.2 ps on that check
+least 704.5 ps at SS, so ``core_clk`` keeps 9.5 ps on that check
 (``srsf_top-final``, ``min_period.rpt``).
 
 What the chip's tree must provide:
@@ -585,7 +636,7 @@ What the chip's tree must provide:
 * ``core_clk`` and ``fabric_clk`` at their pins, with the edge of the
   modelled driver or a faster one.
 * A balance that takes the block as a sink whose insertion delay is the mean
-  above (397.7 ps for ``core_clk`` and 93.5 ps for ``fabric_clk`` at SS).
+  above (338.0 ps for ``core_clk`` and 104.9 ps for ``fabric_clk`` at SS).
   Every port budget counts from the block's mean register arrival, so any
   offset between the chip's interface registers and that mean comes out of
   the budgets in the section Timing.
@@ -644,9 +695,9 @@ Test
 ----
 
 Every register is an ``SDFH`` scan flop, and every clock gate is an
-``ICGx1`` whose test enable is ``scan_en``. The top's netlist holds 548
-gates (204 from the RTL and 344 copies placed near their registers) and the
-partition's 154 (11 and 143). A clock gate also opens while its domain is in
+``ICGx1`` whose test enable is ``scan_en``. The top's netlist holds 567
+gates (204 from the RTL and 363 copies placed near their registers) and the
+partition's 141 (43 and 98). A clock gate also opens while its domain is in
 reset.
 
 =========  ===========  =============  ============  ============  ====================
@@ -684,9 +735,9 @@ Clocks and modes). The resets may stay asserted while the chains shift.
 
 The chain lengths come from the scan-chain reports of the build
 (``scan_chains.tsv`` of each level). The flops have an inverted output only,
-so a chain of odd length returns its pattern inverted at ``scan_out``. The
-pass-through stages are in chains 33 and 34 (315 and 201 of their 516
-flops), so ``upb_out_*`` carries chain data while the chains shift.
+so a chain of odd length returns its pattern inverted at ``scan_out``. All
+516 flops of the pass-through stages are in chain 33, as traced in the final
+netlist, so ``upb_out_*`` carries chain data while the chains shift.
 
 Timing
 ------
@@ -746,40 +797,40 @@ path starts or ends at the interface, setup in ``func`` at SS and hold in
      - setup, SS
      - hold, FF
    * - ``ruN_axis_tdata`` in
-     - +49.9 ps
-     - +27.3 ps
+     - +42.7 ps
+     - +21.4 ps
    * - ``ruN_axis_tvalid`` in
-     - +45.4 ps
-     - +42.6 ps
+     - +46.4 ps
+     - +42.3 ps
    * - ``ruN_axis_tlast`` in
-     - +12.5 ps (``ru2``)
-     - +55.2 ps
+     - +25.3 ps (``ru0``)
+     - +45.3 ps
    * - ``ruN_axis_tlast`` to ``ruN_axis_tready``
-     - +25.3 ps (``ru3``)
-     - +39.5 ps (``ru1``)
+     - +32.7 ps (``ru2``)
+     - +36.5 ps (``ru3``)
    * - ``du_axis_tready`` in
-     - +11.1 ps
-     - +36.6 ps
+     - +7.8 ps
+     - +45.6 ps
    * - ``du_axis_*`` out
-     - +138.1 ps
-     - +60.0 ps
+     - +156.3 ps
+     - +64.1 ps
    * - ``upb_in_*`` in
-     - +2.5 ps (``upb_in_data[1]``)
-     - +15.2 ps
+     - +15.3 ps (``upb_in_data[177]``)
+     - +22.6 ps
    * - ``upb_out_*`` out
-     - +94.5 ps
-     - +65.3 ps
+     - +82.1 ps
+     - +71.2 ps
    * - ``ahb_*`` in
-     - +227.7 ps
-     - +11.7 ps
+     - +185.9 ps
+     - +11.1 ps
    * - ``ahb_*`` out
-     - +432.7 ps
-     - +60.2 ps
+     - +431.0 ps
+     - +60.3 ps
    * - ``fabric_rst_n`` in
-     - +416.3 ps
-     - +10.3 ps
+     - +373.0 ps
+     - +18.7 ps
    * - ``core_rst_n``, bound
-     - +646.3 ps
+     - +657.8 ps
      - no check
 
 Worst slack of each level by mode and corner (sign-off ``slack``):
@@ -787,10 +838,10 @@ Worst slack of each level by mode and corner (sign-off ``slack``):
 =========  =====  =========  =========  =========  =======  =======  =======
 level      mode   setup SS   setup TT   setup FF   hold SS  hold TT  hold FF
 =========  =====  =========  =========  =========  =======  =======  =======
-top        func   +2.5       +52.1      +67.0      +20.8    +13.6    +9.7
-top        shift  +4,445.0   +4,604.3   +4,685.1   +20.8    +13.6    +9.7
-partition  func   +5.8       +21.6      +30.2      +24.3    +15.0    +9.6
-partition  shift  +4,236.6   +4,301.7   +4,331.3   +24.3    +15.0    +9.6
+top        func   +7.8       +56.9      +70.2      +23.5    +14.4    +9.9
+top        shift  +4,447.4   +4,609.6   +4,688.0   +23.5    +14.4    +9.9
+partition  func   +5.75      +21.5      +30.1      +24.9    +15.0    +8.9
+partition  shift  +4,237.6   +4,310.8   +4,345.0   +24.9    +15.0    +8.9
 =========  =====  =========  =========  =========  =======  =======  =======
 
 All figures are in ps. The top times the partitions through their Liberty
@@ -810,8 +861,8 @@ the channel between ``u_ru0`` and ``u_ru1``, and the second
 each. Both stages have no reset, because the bus has no ready signal and
 must keep its latency through a core reset. Their contents are unknown for
 the first two cycles after power-up. No timing exception is needed for them.
-The input segment sets the top's worst setup slack (+2.5 ps at SS into
-``u_passthru.first_data[1]``).
+The input segment keeps +15.3 ps of setup at SS (into
+``u_passthru.first_data[177]``).
 
 Ingress tready
 ~~~~~~~~~~~~~~
@@ -823,9 +874,9 @@ outside the block at each end and the 21 ps setup margin, both levels
 together have 714 - 285 - 285 - 21 = 123 ps, of which the partition has 63 ps
 within its own budgets of 315 ps (the constraints chapter, section Partition
 budgets). The RU side must drive ``tlast`` from a register and must not make
-``tlast`` depend on ``tready``. Sign-off measures +25.3 ps of setup on this
-path at the top and +5.8 ps in the partition at SS, and +39.5 ps and
-+19.4 ps of hold at FF.
+``tlast`` depend on ``tready``. Sign-off measures +32.7 ps of setup on this
+path at the top and +5.75 ps in the partition at SS, and +36.5 ps and
++19.5 ps of hold at FF.
 
 Exceptions
 ~~~~~~~~~~
@@ -871,14 +922,57 @@ Sign-off and open items
 The partition signs off, with SIGNOFF PASS on 28 checks in
 ``srsf_ru-final``. The top's run ended as follows::
 
-    FAIL  levels       1 of 2 items passed, 0 s
-            fail pending/*: nothing fails under the pending row srsf_top-final:levels: remove the row
-    SIGNOFF FAIL srsf_top-final (not signed off): 27 passed; failed: levels; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+    OPEN  ir           0 of 2 items passed, 1501 s
+    SIGNOFF OPEN srsf_top-final (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
 
-Its ``levels`` check read the partition's recorded report as PASS and failed
-only on a pending row that no failure stood under any longer. That row is no
-longer in ``signoff/pending``. The block is not signed off while the one row
-below stands there.
+Every other check of the top passed, and its ``levels`` check read the
+partition's report as PASS. The second slew repair of the ECO stage swapped
+the hold buffers ``hold28374`` and ``hold28378``, which drive write data of
+``u_egress.g_macro[0]`` and ``[2]``, to ``BUFx2_ASAP7_75t_SL``, and the
+ECO's report ends with setup +5.0 ps, hold +10.0 ps and no slew violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check of ``srsf_top-final``
+     - figure
+     - limit
+   * - electrical, slew
+     - 0 pins over, worst 283.4 ps at ``hold19993/A`` at SS
+     - 320 ps
+   * - electrical, capacitance
+     - 0 pins over, worst 14.04 fF at ``u_energy_sum._1968_/Y`` at FF
+     - 23.04 fF
+   * - drc
+     - 0 violations of the deck's 258 rules on 266 of the die's 1,326 windows
+     - 0
+   * - coverage, lines
+     - 99.35% (1,834 of 1,846)
+     - at least 90%
+   * - coverage, branches
+     - 98.0% (587 of 599)
+     - at least 90%
+   * - mutants, all
+     - 96.7% (29 of 30 caught, 2 others proved equivalent)
+     - at least 85%
+   * - mutants, control
+     - 90% (18 of 20 caught)
+     - at least 70%
+   * - goal ``die_area_um2``
+     - 127,217 um2
+     - at most 127,300 um2
+   * - goal ``logic_power_mw``
+     - 30.74 mW
+     - at most 31.1 mW
+   * - goal ``bench_symbol_cycles``
+     - 6,528
+     - at most 6,528
+   * - goal ``bench_decision_cycles``
+     - 6,633
+     - at most 7,000
+
+The block is not signed off while the row below stands in
+``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -887,18 +981,18 @@ below stands there.
      - figure
      - effect on integration
    * - top static IR drop (``srsf_top-final:ir``, a ``tool:`` row)
-     - 3.46% on VDD and 3.78% on VSS against the top's 2.0%, with each partition's 79.76 mW drawn at one node at its centre
-     - none expected. The own check, which draws each partition through its 1,820 via stacks of each rail, reads the top's own cells at 1.82% and 1.86%, and the bump array above is the one to provide.
+     - 3.15% on VDD and 3.44% on VSS against the top's 2.0%, with each partition's 72.58 mW drawn at one node at its centre
+     - none expected. The own check, which draws each partition through its 1,820 via stacks of each rail, reads the top's own cells at 1.94% and 1.76%, and the bump array above is the one to provide.
 
 Sign-off leaves some ground unchecked, and these limits hold for both runs.
 DRC ran its deck on a sample of windows (266 of the top's 1,326 and 48 of
 the partition's 240) and does not judge the markers of rules that stock
-blocks also break (228,122 at the top and 26,376 in the partition). ASAP7
-has no LVS deck, so the GDS's metal and vias were traced to the cells' pins
-without device extraction, and the top traces the partitions to their pins
-only. Equivalence compares the functional outputs with ``scan_en`` and
-``scan_mode`` at 0, and leaves the scan outputs out. One set of RC rules
-serves the slow and the fast corner.
+blocks also break (229,967 in 13 rules at the top and 26,799 in 9 rules in
+the partition). ASAP7 has no LVS deck, so the GDS's metal and vias were
+traced to the cells' pins without device extraction, and the top traces the
+partitions to their pins only. Equivalence compares the functional outputs
+with ``scan_en`` and ``scan_mode`` at 0, and leaves the scan outputs out.
+One set of RC rules serves the slow and the fast corner.
 
 The project's own checks on the same build all pass.
 
@@ -912,10 +1006,10 @@ The project's own checks on the same build all pass.
    * - reset X-check, RTL and final netlists
      - control outputs known after a reset of 16 cycles at both levels
    * - flat timing of both levels, router's timer
-     - worst setup +5.7 ps (``func`` SS), worst hold +9.9 ps (``func`` FF)
+     - worst setup +4.2 ps (``func`` SS), worst hold +9.5 ps (``func`` FF)
    * - port-register skew at ``func`` SS
-     - partition 21.3 ps and top 23.2 ps from the mean, against 35.7 ps
+     - partition 10.8 ps and top 23.4 ps from the mean, against 35.7 ps
    * - equivalence of the final netlists to the RTL
-     - pass, the partition in 104 s and the top in 36 s. Nine of the top's 344 clock-gate copies, whose enables repair had rebuilt, were merged once their enables' cones were shown equal.
+     - pass, the partition in 50 s and the top in 33 s. The clock-gate copies (98 in the partition, 363 at the top) were first merged into their originals, 23 of the top's once their enables, which repair had rebuilt, were shown equal over their cones.
    * - IR drop of the top's own cells, partitions drawn through their via stacks
-     - 1.82% on VDD and 1.86% on VSS, against 2.0%
+     - 1.94% on VDD and 1.76% on VSS, against 2.0%
