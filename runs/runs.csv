@@ -47,3 +47,12 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 017-release srsf_top,final,2.5,0.0,9.7,476,0,10499
 018-clean-671b307 srsf_ru,final,5.8,0.0,9.6,,0,8016
 018-clean-671b307 srsf_top,final,2.5,0.0,9.7,242,0,10499
+020-lane-energy-gates srsf_ru,final,5.75,0.0,8.9,,0,7957
+020-lane-energy-gates srsf_top,final,7.8,0.0,9.9,380,0,10764
+021-band-fence 671b307,grt,-18.9,,8.7,242,,
+021-band-fence E,grt,-165.3,,-3.0,241,,
+021-band-fence G,grt,-38.8,,-9.4,381,,
+021-band-fence I,grt,-76.9,,-14.9,1824,,
+021-band-fence M,grt,-52.1,,-52.5,518,,
+022-release-1.1 srsf_ru,final,5.75,0.0,8.9,,0,7957
+022-release-1.1 srsf_top,final,7.8,0.0,9.9,380,0,10764
