@@ -152,7 +152,9 @@ slack steps, floorplan and own checks      11
 =========================================  =======  ===================================================
 
 A clean clone of 671b307 passed again, 15 of 15 steps in 53 minutes, beside a
-clean clone that ran ``make signoff`` (runs/018).
+clean clone that ran ``make signoff`` (runs/018), and a clean clone of the
+1.1 release commit f434ff7 passed 15 of 15 in 58 minutes, beside the release
+build (runs/022).
 
 Own checks
 ----------
