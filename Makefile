@@ -54,7 +54,7 @@ FLOORPLAN_SCRIPTS := flow/scripts/wire_rc.tcl flow/scripts/scan_swap.tcl
 PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/vt_cap.tcl tools/repair_settings.tcl \
   flow/scripts/partition_feeds.py \
   flow/scripts/export.tcl flow/scripts/report_timing.tcl flow/scripts/picture.tcl
-CTS_SCRIPTS := flow/scripts/pre_cts.tcl flow/scripts/gate_clones.tcl flow/scripts/memory_clocks.tcl flow/scripts/post_cts.tcl flow/scripts/vt_cap.tcl \
+CTS_SCRIPTS := flow/scripts/pre_cts.tcl flow/scripts/gate_clones.tcl flow/scripts/memory_clocks.tcl flow/scripts/fence_clock_buffers.tcl flow/scripts/post_cts.tcl flow/scripts/vt_cap.tcl \
   flow/scripts/corners.tcl flow/scripts/partition_clocks.tcl
 GRT_SCRIPTS := flow/scripts/pre_grt.tcl flow/scripts/post_grt.tcl flow/scripts/vt_cap.tcl
 ROUTE_SCRIPTS := flow/scripts/check_route.py flow/scripts/export.tcl flow/scripts/report_routed.tcl
@@ -86,7 +86,7 @@ RU_BLACKBOXES := none
 RU_SYNTH_LIBS := $(SLOW_LIBS) $(MACRO_LIB)
 RU_LEFS := $(TECH_LEFS) $(MACRO_LEF)
 RU_ORFS_ARGS = RU_SDC=$(RU_SDC)
-RU_FLOORPLAN_SCRIPTS := flow/scripts/ru_macros.tcl flow/scripts/ru_pins.tcl flow/scripts/ru_pdn.tcl
+RU_FLOORPLAN_SCRIPTS := flow/scripts/ru_macros.tcl flow/scripts/fixed_pins.tcl flow/srsf_ru/pins.csv flow/scripts/ru_pdn.tcl
 RU_INPUTS :=
 RU_DEPENDS :=
 RU_TOP_LAYER := M5
@@ -106,8 +106,8 @@ TOP_BLACKBOXES := $(RU)
 TOP_SYNTH_LIBS = $(SLOW_LIBS) $(MACRO_LIB) $(RU_ABSTRACT)/$(RU)_slow.lib
 TOP_LEFS = $(TECH_LEFS) $(MACRO_LEF) $(RU_ABSTRACT)/$(RU).lef
 TOP_ORFS_ARGS = TOP_SDC=$(TOP_SDC) RU_ABSTRACT=$(RU_ABSTRACT) RU_BUILD=$(RU_BUILD)
-TOP_FLOORPLAN_SCRIPTS := flow/scripts/top_macros.tcl flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl
-TOP_PLACE_SCRIPTS := tools/passthru_routing.tcl flow/scripts/bump_feeds.py
+TOP_FLOORPLAN_SCRIPTS := flow/scripts/top_macros.tcl flow/scripts/fixed_pins.tcl flow/srsf_top/pins.csv flow/scripts/top_channels.tcl flow/scripts/top_pdn.tcl
+TOP_PLACE_SCRIPTS := tools/passthru_routing.tcl flow/scripts/bump_feeds.py flow/scripts/top_channels.tcl flow/scripts/top_channels_hard.tcl
 TOP_INPUTS = $(RU_BUILD)/stamps/views.sha
 TOP_DEPENDS := views-ru
 TOP_GDS_INPUTS = $(RU_STAMPS)/gds.sha
@@ -175,6 +175,7 @@ place-$(2): floorplan-$(2)
 do-place-$(2):
 	$$(call $(1)_ORFS,do-place)
 	$$(MAKE) --no-print-directory LEVEL=$(1) STAGE_ODB=3_place VIEW=placed export-level
+	$$(PYTHON) scripts/pin_file.py check --def $$($(1)_BUILD)/placed.def --pins flow/$$($(1))/pins.csv
 	$$($(1)_AFTER_PLACE)
 
 cts-$(2): place-$(2)
@@ -234,8 +235,13 @@ do-gds-$(2):
 	cp $$($(1)_RESULTS)/6_final.v $$($(1)_BUILD)/final.v
 	$$(PYTHON) scripts/check_withdrawn.py $$($(1)_BUILD)
 	$$(PYTHON) scripts/check_vt.py $$($(1)_BUILD)/final.def
+	$$(PYTHON) scripts/pin_file.py check --def $$($(1)_BUILD)/final.def --pins flow/$$($(1))/pins.csv
 
-.PHONY: check-floorplan-$(2) check-vt-$(2)
+.PHONY: check-floorplan-$(2) check-vt-$(2) check-pins-$(2) band-units
+# every pin of the final layout where the level's pin file puts it
+check-pins-$(2):
+	$$(PYTHON) scripts/pin_file.py check --def $$($(1)_BUILD)/final.def --pins flow/$$($(1))/pins.csv
+
 check-floorplan-$(2):
 	$$(PYTHON) scripts/check_floorplan.py --level $$($(1)) --def $$($(1)_BUILD)/placed.def \
 	  --config flow/$$($(1))/config.mk $$(foreach f,$$(CELL_LEFS) $$(MACRO_LEF) $$(filter %/$$(RU).lef,$$($(1)_LEFS)),--lef $$(f)) \
@@ -304,6 +310,18 @@ check-withdrawn:
 versions:
 	@$(TOOL_VERSIONS)
 
+# The band's units by cell area and by where their cells stand; the units
+# kept out of the channels fail the check with a cell there, and so does an
+# overflowing gcell edge of the final global route in a channel.
+BAND_UNITS_KEPT := sorter,energy sum,threshold registers,sequencer
+BAND_UNITS_DEF ?= $(TOP_BUILD)/final.def
+BAND_UNITS_UTILIZATION ?= 0.60
+band-units:
+	@mkdir -p $(TOP_BUILD)/reports
+	$(PYTHON) scripts/band_units.py --def $(BAND_UNITS_DEF) $(foreach f,$(CELL_LEFS) $(MACRO_LEF) $(RU_ABSTRACT)/$(RU).lef,--lef $(f)) \
+	  --utilization $(BAND_UNITS_UTILIZATION) --forbid "$(BAND_UNITS_KEPT)" \
+	  --congestion $(TOP_BUILD)/reports/asap7/$(TOP)/base/congestion_final.rpt --out $(TOP_BUILD)/reports/band_units.txt
+
 # each check must fail on its short bad input, for the reason given
 FAIL_CASES := tests/cases/flow_checks
 expect_fail = out=$$($(1) 2>&1); status=$$?; echo "$$out" | tail -4; \
@@ -315,6 +333,10 @@ check-fail:
 	  --config $(FAIL_CASES)/floorplan.mk $(foreach f,$(CELL_LEFS) $(MACRO_LEF),--lef $(f)) --top-layer M5 --top-supply-layer M5,FAIL. 13 checks. 4 failed,check_floorplan)
 	@$(call expect_fail,$(PYTHON) flow/scripts/set_feeds.py --check --feeds $(FAIL_CASES)/feeds.toml \
 	  --config $(FAIL_CASES)/feeds_stale.toml,lists other feed points,set_feeds)
+	@$(call expect_fail,$(PYTHON) scripts/band_units.py --def $(FAIL_CASES)/band_bad.def --lef $(FAIL_CASES)/band_case.lef \
+	  $(foreach f,$(CELL_LEFS),--lef $(f)) --forbid "$(BAND_UNITS_KEPT)",FAIL. sorter. 1 cells in the channels,band_units)
+	@$(call expect_fail,$(PYTHON) scripts/pin_file.py check --def $(FAIL_CASES)/pins_moved.def \
+	  --pins $(FAIL_CASES)/pins.csv,FAIL. 1 of 3 pins differ,pin_file)
 	@echo "check-fail: every check failed on its bad input, as expected"
 include scripts.mk
 include ci.mk

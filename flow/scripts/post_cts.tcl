@@ -1,3 +1,6 @@
+source $::env(PROJECT_DIR)/flow/scripts/fence_clock_buffers.tcl
+fence_clock_buffers
+
 source $::env(PROJECT_DIR)/flow/scripts/memory_clocks.tcl
 attach_memory_clocks
 

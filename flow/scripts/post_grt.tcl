@@ -11,3 +11,8 @@ write_guides $::env(RESULTS_DIR)/route.guide
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# worst endpoints and the worst path on global-route wires, for the run records
+report_checks -path_delay max -group_path_count 12 -endpoint_path_count 1 -format end
+report_checks -path_delay max -path_group core_clk -fields {fanout capacitance slew} -digits 1
+report_checks -path_delay min -group_path_count 6 -endpoint_path_count 1 -format end

@@ -6,6 +6,21 @@ set first_bit $::env(SCAN_FIRST_BIT)
 set async_ports [expr {[info exists ::env(SCAN_ASYNC_PORTS)] ? $::env(SCAN_ASYNC_PORTS) : {}}]
 set strip [expr {round(5.4 * $dbu)}]
 
+# The chains are stitched by the cells' places after a first placement
+# without pins. With every pin fixed by the level's pin file, the stock flow
+# skips that placement, so it runs here with the same settings.
+set unplaced 0
+foreach inst [$block getInsts] {
+  if { ![$inst isPlaced] } { incr unplaced }
+}
+if { $unplaced > 0 } {
+  utl::info FLW 966 "$unplaced cells unplaced: first placement before stitching"
+  global_placement -skip_io -density [place_density_with_lb_addon] \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+    {*}[env_var_or_empty GLOBAL_PLACEMENT_ARGS]
+}
+
 proc driver_of { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } { return $iterm }

@@ -47,7 +47,6 @@ set bank_master [$db findMaster fakeram_256x64]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 set pin_channel $::env(TOP_MACRO_CHANNEL)
-set group_width [expr {4 * $bank_width + 2 * $pin_channel}]
 set bank_y [expr {$core_ly + floor(($core_uy - $bank_height - $core_ly) / $row_height) * $row_height}]
 
 # The band macros' pins lie along one edge on M4, every sixth track, and the
@@ -67,74 +66,160 @@ for { set tries 0 } { ($bank_y_dbu + $pin_centre - $track_origin) % $track_step 
 }
 set bank_y [expr {$bank_y_dbu / double($dbu)}]
 
-# Pairs back to back abut exactly: snapped to the site grid, their
+# A pair is an MY and an R0 macro whose pins face a pin channel between
+# them. Pairs back to back abut exactly: snapped to the site grid, their
 # obstructions stood 20 nm apart, under the M4 spacing.
-proc place_group { block names x y bank_width pin_channel site_width } {
-  set abut 0
-  foreach name $names orientation {MY R0 MY R0} gap [list $pin_channel 0 $pin_channel 0] {
-    set left [expr {$abut ? $x : ceil($x / $site_width - 1e-6) * $site_width}]
+proc place_pair { block names x y bank_width pin_channel site_width abut } {
+  set left [expr {$abut ? $x : ceil($x / $site_width - 1e-6) * $site_width}]
+  foreach name $names orientation {MY R0} gap [list $pin_channel 0] {
     place_macro -macro_name $name -location [list $left $y] -orientation $orientation -exact
     [$block findInst $name] setPlacementStatus FIRM
-    set x [expr {$left + $bank_width + $gap}]
-    set abut [expr {$gap == 0}]
+    set left [expr {$left + $bank_width + $gap}]
+  }
+  return $left
+}
+
+# Each group is two pairs, one a bank of the macros in dictionary order. The
+# settings give each pair's west edge; a pair that starts where the one
+# before it ends abuts it. The base-sequence table stands at the west end.
+# The egress buffer's pairs stand at the settings' places around the DU pins,
+# so that the logic between the two groups holds the band's data flow.
+set pair_width [expr {2 * $bank_width + $pin_channel}]
+set pairs {}
+foreach pattern [list $::env(TOP_WEST_MACROS) $::env(TOP_EAST_MACROS)] \
+        places [list $::env(TOP_WEST_PAIRS_X) $::env(TOP_EAST_PAIRS_X)] {
+  set names [instances_of $block fakeram_256x64 $pattern]
+  if { [llength $names] != 4 || [llength $places] != 2 } {
+    utl::error FLW 931 "expected 4 macros of $pattern in 2 pairs, found [llength $names] and [llength $places] places"
+  }
+  set end -1
+  foreach pair {0 1} x $places {
+    set x [expr {max($core_lx, $x)}]
+    set abut [expr {abs($x - $end) < 0.06}]
+    if { $abut } { set x $end }
+    set end [place_pair $block [lrange $names [expr {2 * $pair}] [expr {2 * $pair + 1}]] $x $bank_y \
+      $bank_width $pin_channel $site_width $abut]
+    lappend pairs [expr {$end - $pair_width}]
   }
 }
 
-# base-sequence table at the west end of the band, egress buffer east of the
-# centre with the egress logic beyond it under the DU pins, and the
-# registers, sequencer, sorter and energy sum between the two groups
-set west [instances_of $block fakeram_256x64 $::env(TOP_WEST_MACROS)]
-set east [instances_of $block fakeram_256x64 $::env(TOP_EAST_MACROS)]
-if { [llength $west] != 4 || [llength $east] != 4 } {
-  utl::error FLW 931 "expected 4 and 4 band macros, found [llength $west] and [llength $east]"
+# Each partition's spine, symbol, configuration and output stages stand in
+# a fence just above its north pins. Without one they found no room in the
+# band there, and global placement drove them through the partitions into
+# the strips, which lengthened the clock tree.
+proc partition_of { net partitions depth } {
+  if { $net eq "NULL" || $depth > 3 } { return -1 }
+  foreach iterm [$net getITerms] {
+    set index [lsearch -exact $partitions [[$iterm getInst] getName]]
+    if { $index >= 0 } { return $index }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] } { continue }
+    foreach other [$inst getITerms] {
+      if { $other ne $iterm && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL" } {
+        set index [partition_of [$other getNet] $partitions [expr {$depth + 1}]]
+        if { $index >= 0 } { return $index }
+      }
+    }
+  }
+  return -1
 }
-set west_left [expr {max($core_lx, $::env(TOP_WEST_GROUP_X))}]
-set east_left $::env(TOP_EAST_GROUP_X)
-place_group $block $west $west_left $bank_y $bank_width $pin_channel $site_width
-place_group $block $east $east_left $bank_y $bank_width $pin_channel $site_width
+set stage_pattern $::env(TOP_STAGE_PATTERN)
+foreach index {0 1 2 3} { set stage_members($index) {} }
+foreach inst [$block getInsts] {
+  if { ![regexp $stage_pattern [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]] } { continue }
+  set index -1
+  foreach pin {QN D} {
+    if { $index < 0 } { set index [partition_of [[$inst findITerm $pin] getNet] $partitions 0] }
+  }
+  if { $index >= 0 } { lappend stage_members($index) $inst }
+}
+lassign $::env(TOP_STAGE_SPAN) span_low span_high
+set stage_top [expr {$band_bottom + $::env(TOP_STAGE_HEIGHT)}]
+set stage_spans {}
+foreach name $partitions index {0 1 2 3} {
+  set box [[$block findInst $name] getBBox]
+  set low [expr {[$box xMin] + round($span_low * $dbu)}]
+  set high [expr {[$box xMin] + round($span_high * $dbu)}]
+  set region [odb::dbRegion_create $block partition_stages$index]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $low [expr {round($band_bottom * $dbu)}] $high [expr {round($stage_top * $dbu)}]
+  set group [odb::dbGroup_create $region partition_stages$index]
+  foreach inst $stage_members($index) { $group addInst $inst }
+  lappend stage_spans [list $low $high]
+  utl::info FLW 939 "[llength $stage_members($index)] stage flops of $name fenced above its north pins"
+}
 
-# The channel under each group carries the partitions' north pins, the
-# macros' nets and the traffic around the group. Placed cells there left the
+# The channel under each pair carries the partitions' north pins, the
+# macros' nets and the traffic around the pair. Placed cells there left the
 # detailed route 2,906 violations that it could not close, so the placer
-# keeps out of it.
-foreach left [list $west_left $east_left] {
-  set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($band_bottom * $dbu)}] \
-    [expr {round(($left + $group_width) * $dbu)}] [expr {round($bank_y * $dbu)}]]
-  $blockage setSoft
+# keeps out of it, but for the partitions' stage fences.
+foreach left $pairs {
+  set low [expr {round($left * $dbu)}]
+  set high [expr {round(($left + $pair_width) * $dbu)}]
+  set pieces [list [list $low $high]]
+  foreach span $stage_spans {
+    set cut {}
+    foreach piece $pieces {
+      lassign $piece a b
+      lassign $span c d
+      if { $d <= $a || $c >= $b } { lappend cut $piece; continue }
+      if { $c > $a } { lappend cut [list $a $c] }
+      if { $d < $b } { lappend cut [list $d $b] }
+    }
+    set pieces $cut
+  }
+  foreach piece $pieces {
+    set blockage [odb::dbBlockage_create $block [lindex $piece 0] [expr {round($band_bottom * $dbu)}] \
+      [lindex $piece 1] [expr {round($bank_y * $dbu)}]]
+    $blockage setSoft
+  }
 }
 
-# pass-through stages fenced into the first and the third channel
+lassign $::env(TOP_PASSTHRU_ROWS) rows_low rows_high
+
+# pass-through stages fenced into the first and the third channel, in the
+# rows of the bus, with the inverters that feed each flop's D from the stage
+# before
 proc stage_of { inst ports } {
   set net [[$inst findITerm D] getNet]
+  set drivers {}
   for { set depth 0 } { $depth < 4 && $net ne "NULL" } { incr depth } {
     foreach bterm [$net getBTerms] {
-      if { [string match $ports [$bterm getName]] } { return 1 }
+      if { [string match $ports [$bterm getName]] } { return [list 1 $drivers] }
     }
     set driver NULL
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } { set driver [$iterm getInst] }
     }
     if { $driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]] } { break }
+    lappend drivers $driver
     set net [[$driver findITerm A] getNet]
   }
-  return 2
+  return [list 2 $drivers]
 }
-set first {}
-set second {}
+set members(1) {}
+set members(2) {}
+set flops(1) 0
+set flops(2) 0
 foreach inst [$block getInsts] {
   if { [string match "$::env(TOP_PASSTHRU).*" [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]] } {
-    if { [stage_of $inst upb_in_*] == 1 } { lappend first $inst } else { lappend second $inst }
+    lassign [stage_of $inst upb_in_*] stage drivers
+    lappend members($stage) $inst {*}$drivers
+    incr flops($stage)
   }
 }
-if { [llength $first] == 0 || [llength $first] != [llength $second] } {
-  utl::error FLW 932 "pass-through stages of [llength $first] and [llength $second] flops"
+if { $flops(1) == 0 || $flops(1) != $flops(2) } {
+  utl::error FLW 932 "pass-through stages of $flops(1) and $flops(2) flops"
 }
-foreach stage {1 2} members [list $first $second] after [list [lindex $partitions 0] [lindex $partitions 2]] {
+foreach stage {1 2} after [list [lindex $partitions 0] [lindex $partitions 2]] {
   set box [[$block findInst $after] getBBox]
   set region [odb::dbRegion_create $block passthru_stage$stage]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [$box xMax] [$box yMin] [expr {[$box xMax] + round($channel * $dbu)}] [$box yMax]
+  odb::dbBox_create $region [$box xMax] [expr {round($rows_low * $dbu)}] \
+    [expr {[$box xMax] + round($channel * $dbu)}] [expr {round($rows_high * $dbu)}]
   set group [odb::dbGroup_create $region passthru_stage$stage]
-  foreach inst $members { $group addInst $inst }
-  utl::info FLW 933 "[llength $members] pass-through flops of stage $stage fenced east of $after"
+  foreach inst [lsort -unique $members($stage)] { $group addInst $inst }
+  utl::info FLW 933 "[llength [lsort -unique $members($stage)]] pass-through cells of stage $stage ($flops($stage) flops) fenced east of $after"
 }

@@ -26,7 +26,8 @@ export MACRO_ROWS_HALO_Y = 1
 export MACRO_PLACE_HALO = 2 1
 export PRE_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/ru_macros.tcl
 export BANK_GAP = 0.54
-export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/scripts/ru_pins.tcl
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/scripts/fixed_pins.tcl
+export PIN_FILE = $(PROJECT_DIR)/flow/srsf_ru/pins.csv
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/ru_pdn.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 # The stock floorplan step repairs timing without wires, which swapped half

@@ -24,16 +24,28 @@ export CORE_AREA = 1.08 1.08 503.334 251.127
 export TOP_STRIP = 6.48
 export TOP_CHANNEL = 11.970
 export TOP_MACRO_CHANNEL = 20
-export TOP_WEST_GROUP_X = 1.08
-export TOP_EAST_GROUP_X = 300
+# west edge of each macro pair, um; a pair that starts where the one before
+# it ends abuts it
+export TOP_WEST_PAIRS_X = 1.08 54.52
+export TOP_EAST_PAIRS_X = 353.484 449.874
 export TOP_WEST_MACROS = *bseq*
 export TOP_EAST_MACROS = *egress*
+# stage flops fenced above each partition's north pins: names, x span from
+# the partition's west edge and height above it, um
+export TOP_STAGE_PATTERN = ^(to_|ru_(ready|ready_bank|ready_tag|fill_valid|fill_sym|hdr_valid|hdr_latest|bank_busy|event)[^a-z_])
+export TOP_STAGE_SPAN = 20 64
+export TOP_STAGE_HEIGHT = 8.64
 export TOP_PASSTHRU = u_passthru
+# rows of the pass-through fences in the channels, um: the bus pins stand at
+# y = 160.7 to 193.6 um on the west and east edges
+export TOP_PASSTHRU_ROWS = 150.12 195.48
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 1
 export MACRO_PLACE_HALO = 2 1
 export PRE_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_macros.tcl
-export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/scripts/top_pins.tcl
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/scripts/fixed_pins.tcl
+export PIN_FILE = $(PROJECT_DIR)/flow/srsf_top/pins.csv
+export POST_TAPCELL_TCL = $(PROJECT_DIR)/flow/scripts/top_channels.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/top_pdn.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 # The stock floorplan step repairs timing without wires, which swapped half
@@ -51,6 +63,7 @@ export IO_PLACER_V = M7
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/tools/passthru_routing.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_channels_hard.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
 export MAX_WIRE_LENGTH = 150
 export SLVT_SHARE = 0.24
