@@ -66,7 +66,7 @@ CTS_VARS := PRE_CTS_TCL MEMORY_CLOCK_PINS CLOCK_GATE_MAX_SINKS CLOCK_GATE_MAX_SP
   PARTITION_CELL PARTITION_CLOCK_PIN PARTITION_INSERTION PARTITION_CLOCK_BUFFER
 GRT_VARS := GLOBAL_ROUTE_ARGS PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR ROUTING_LAYER_ADJUSTMENT
 ROUTE_VARS := DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION FILL_CELLS
-ECO_VARS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+ECO_VARS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUNDS
 GDS_VARS := PRE_FINAL_REPORT_TCL ADDITIONAL_GDS GDS_ALLOW_EMPTY PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
 LATE_VARS := $(CTS_VARS) $(GRT_VARS) $(ROUTE_VARS) $(ECO_VARS) $(GDS_VARS)
 
@@ -107,7 +107,7 @@ TOP_SYNTH_LIBS = $(SLOW_LIBS) $(MACRO_LIB) $(RU_ABSTRACT)/$(RU)_slow.lib
 TOP_LEFS = $(TECH_LEFS) $(MACRO_LEF) $(RU_ABSTRACT)/$(RU).lef
 TOP_ORFS_ARGS = TOP_SDC=$(TOP_SDC) RU_ABSTRACT=$(RU_ABSTRACT) RU_BUILD=$(RU_BUILD)
 TOP_FLOORPLAN_SCRIPTS := flow/scripts/top_macros.tcl flow/scripts/fixed_pins.tcl flow/srsf_top/pins.csv flow/scripts/top_channels.tcl flow/scripts/top_pdn.tcl
-TOP_PLACE_SCRIPTS := tools/passthru_routing.tcl flow/scripts/bump_feeds.py flow/scripts/top_channels.tcl flow/scripts/top_channels_hard.tcl
+TOP_PLACE_SCRIPTS := tools/passthru_routing.tcl flow/scripts/bump_feeds.py flow/scripts/top_channels.tcl flow/scripts/top_global_place.tcl flow/scripts/top_channels_open.tcl
 TOP_INPUTS = $(RU_BUILD)/stamps/views.sha
 TOP_DEPENDS := views-ru
 TOP_GDS_INPUTS = $(RU_STAMPS)/gds.sha
@@ -321,6 +321,16 @@ band-units:
 	$(PYTHON) scripts/band_units.py --def $(BAND_UNITS_DEF) $(foreach f,$(CELL_LEFS) $(MACRO_LEF) $(RU_ABSTRACT)/$(RU).lef,--lef $(f)) \
 	  --utilization $(BAND_UNITS_UTILIZATION) --forbid "$(BAND_UNITS_KEPT)" \
 	  --congestion $(TOP_BUILD)/reports/asap7/$(TOP)/base/congestion_final.rpt --out $(TOP_BUILD)/reports/band_units.txt
+
+# the band's estimated routing demand and cell density over a placed top
+CONGESTION_DEF ?= $(TOP_BUILD)/placed.def
+CONGESTION_OUT ?= $(TOP_BUILD)/reports
+.PHONY: congestion-map
+congestion-map:
+	mkdir -p $(CONGESTION_OUT)
+	DEF=$(CONGESTION_DEF) LEFS="$(TOP_LEFS)" IMAGE_RUDY=$(abspath $(CONGESTION_OUT))/rudy.png \
+	  IMAGE_DENSITY=$(abspath $(CONGESTION_OUT))/density.png \
+	  $(PICTURE_CMD) flow/scripts/congestion_map.tcl > $(CONGESTION_OUT)/congestion_map.log 2>&1
 
 # each check must fail on its short bad input, for the reason given
 FAIL_CASES := tests/cases/flow_checks

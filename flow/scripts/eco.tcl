@@ -84,14 +84,21 @@ set hold [sta::worst_slack -min]
 set slews [sta::max_slew_violation_count]
 utl::info FLW 970 "routed: setup [format %.1f $setup], hold [format %.1f $hold], $slews slew violations"
 
-if { $setup < 0 || $hold < 0 || $slews > 0 } {
+# Each round repairs on extracted wires and routes the changed nets again,
+# which moves their neighbours' wires too, so a round can leave new misses
+# of a few ps. Rounds go on while a miss is left, up to ECO_ROUNDS.
+set bus [passthru_bus_nets]
+set round 0
+set rounds $::env(ECO_ROUNDS)
+while { ($setup < 0 || $hold < 0 || $slews > 0) && $round < $rounds } {
+  incr round
   remove_fillers
   global_route -start_incremental
   # Detours in detailed routing leave long nets with slow edges. The
   # pass-through bus crosses the partitions, where new buffers could stand
   # only in the channels, so its repeaters are upsized instead and the bus
   # is kept out of the buffering.
-  set bus [passthru_bus_nets]
+  set ::eco_moved_nets {}
   if { [llength $bus] } {
     upsize_bus_repeaters $bus
     set_dont_touch $bus
@@ -119,13 +126,16 @@ if { $setup < 0 || $hold < 0 || $slews > 0 } {
   check_placement
 
   extract_and_constrain
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
   set slews [sta::max_slew_violation_count]
-  utl::info FLW 971 "after the ECO: setup [format %.1f [sta::worst_slack -max]], hold [format %.1f [sta::worst_slack -min]], $slews slew violations"
-  if { $slews > 0 } {
-    utl::error FLW 975 "$slews slew violations left after the ECO"
-  }
-} else {
+  utl::info FLW 971 "after ECO round $round: setup [format %.1f $setup], hold [format %.1f $hold], $slews slew violations"
+}
+if { $round == 0 } {
   utl::info FLW 972 "no timing violation, the routed database is kept"
+}
+if { $slews > 0 } {
+  utl::error FLW 975 "$slews slew violations left after the ECO"
 }
 
 report_stage

@@ -70,8 +70,19 @@ proc clone_clock_gates { max_sinks max_span_um } {
         set sum_x [expr { $sum_x + [lindex $sink 1] }]
         set sum_y [expr { $sum_y + [lindex $sink 2] }]
       }
-      set x [expr { round($sum_x / [llength $group]) }]
-      set y [expr { round($sum_y / [llength $group]) }]
+      set centre_x [expr { $sum_x / double([llength $group]) }]
+      set centre_y [expr { $sum_y / double([llength $group]) }]
+      # A copy starts at the register nearest its group's centre, never
+      # between the rows: a centre in a channel of the top had left copies
+      # there when the group's registers stood on both sides of it.
+      set best {}
+      foreach sink $group {
+        set distance [expr { abs([lindex $sink 1] - $centre_x) + abs([lindex $sink 2] - $centre_y) }]
+        if { $best eq {} || $distance < [lindex $best 0] } {
+          set best [list $distance [lindex $sink 1] [lindex $sink 2]]
+        }
+      }
+      lassign $best distance x y
       if { $index == 0 } {
         set copy $gate
       } else {

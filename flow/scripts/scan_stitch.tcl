@@ -14,7 +14,7 @@ foreach inst [$block getInsts] {
   if { ![$inst isPlaced] } { incr unplaced }
 }
 if { $unplaced > 0 } {
-  utl::info FLW 966 "$unplaced cells unplaced: first placement before stitching"
+  utl::info FLW 958 "$unplaced cells unplaced: first placement before stitching"
   global_placement -skip_io -density [place_density_with_lb_addon] \
     -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
     -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \

@@ -1,11 +1,14 @@
-# The channels stay free of logic but for the pass-through fences in the
-# first and the third: the band's units spread into an open channel under
-# its middle, and global routing then overflowed at its mouth. Global
-# placement sees soft blockages there, since hard ones drove some of the
-# band's registers into the strips and lengthened the clock tree. After it, hard
-# blockages over the same boxes keep legalization and repair out. Both lie
-# between the tap columns that the tap step has put in each channel.
-set hard [expr {[info exists ::channel_blockage] && $::channel_blockage eq "hard"}]
+# The band's units stay out of the channels: they had spread into an open
+# channel under the band's middle, and global routing then overflowed at its
+# mouth. Global placement sees soft blockages over the channels but for the
+# pass-through fences in the first and the third, and legalization sees hard
+# ones over the same boxes, which move out the few cells that global
+# placement had left there. After detailed placement the hard ones keep only
+# the channels' top rows, so that repair can put repeaters lower in the
+# channels, for the bus and for the nets to the south strip. Each blockage
+# lies between the tap columns that the tap step puts in a channel.
+set mode [expr {[info exists ::channel_blockage] ? $::channel_blockage : "soft"}]
+set hard [expr {$mode ne "soft"}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign $::env(TOP_PASSTHRU_ROWS) rows_low rows_high
@@ -16,6 +19,30 @@ foreach inst [$block getInsts] {
 set partitions [lsort -command { apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }} } $partitions]
 if { [llength $partitions] != 4 } {
   utl::error FLW 936 "expected 4 partitions, found [llength $partitions]"
+}
+
+# After detailed placement the hard blockages shrink to the channels' top
+# rows, so that later repairs can put repeaters lower in the channels.
+if { $mode eq "open" } {
+  set top_rows [expr {round($rows_high * $dbu)}]
+  set opened 0
+  foreach blockage [$block getBlockages] {
+    if { [$blockage isSoft] } { continue }
+    set box [$blockage getBBox]
+    set inside 0
+    foreach index {0 1 2} {
+      set west [[lindex $partitions $index] getBBox]
+      set east [[lindex $partitions [expr {$index + 1}]] getBBox]
+      if { [$box xMin] >= [$west xMax] && [$box xMax] <= [$east xMin] && [$box yMax] <= [$west yMax] } { set inside 1 }
+    }
+    if { !$inside || [$box yMin] >= $top_rows } { continue }
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    odb::dbBlockage_destroy $blockage
+    if { $y2 > $top_rows } { odb::dbBlockage_create $block $x1 $top_rows $x2 $y2 }
+    incr opened
+  }
+  utl::info FLW 944 "$opened channel blockages opened below y = $rows_high um"
+  return
 }
 
 for { set channel 1 } { $channel <= 3 } { incr channel } {

@@ -74,6 +74,7 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/post_grt.tcl
 # timing left after routing is repaired by the ECO stage
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 5
+export ECO_ROUNDS = 3
 
 # scan chains on scan_in[7:0] and scan_out[7:0]
 export SCAN_CHAINS = 8

@@ -27,7 +27,7 @@ export TOP_MACRO_CHANNEL = 20
 # west edge of each macro pair, um; a pair that starts where the one before
 # it ends abuts it
 export TOP_WEST_PAIRS_X = 1.08 54.52
-export TOP_EAST_PAIRS_X = 353.484 449.874
+export TOP_EAST_PAIRS_X = 396.414 449.854
 export TOP_WEST_MACROS = *bseq*
 export TOP_EAST_MACROS = *egress*
 # stage flops fenced above each partition's north pins: names, x span from
@@ -60,11 +60,12 @@ export IO_PLACER_H = M6
 export IO_PLACER_V = M7
 
 # placement
-export PLACE_DENSITY = 0.60
+# The band's units need 17,939 um2 of its 19,168 um2 for logic at 0.60, and
+# spilled through the channels into the south strip; 0.68 leaves them room.
+export PLACE_DENSITY = 0.68
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/tools/passthru_routing.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_channels_hard.tcl
-export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_channels_open.tcl
 export MAX_WIRE_LENGTH = 150
 export SLVT_SHARE = 0.24
 # ps of setup slack that a cell swapped back to LVT must keep
@@ -98,8 +99,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/post_grt.tcl
 
 # timing left after routing is repaired by the ECO stage
-export ECO_SETUP_MARGIN = 0
+# Sign-off read the band's long-wire paths up to 16 ps worse than the flow's
+# own extraction after the ECO (run record 023), so the ECO repairs setup to
+# that margin.
+export ECO_SETUP_MARGIN = 20
 export ECO_HOLD_MARGIN = 5
+export ECO_ROUNDS = 3
 
 # layout of the partitions in the GDS; the final report needs a resistance on
 # the mesh layers, which the platform leaves at zero
