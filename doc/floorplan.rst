@@ -70,49 +70,29 @@ the banks stand at y = 10.800, 53.376, 95.904 and 138.432 um, with gaps of
 0.576, 0.528 and 0.528 um.
 
 The south edge holds the RU ingress, and the north edge every other signal
-pin, in five groups. Each north group is confined to a share of the edge
-that roughly follows its pin count, and the groups run west to east in the
-order of the top's units that they serve along the band (registers and
-sequencer, then clock, reset and scan, the energy sum and the combiner), so
-that the nets of the four partitions leave the channel above them without
-crossing. The shares divide the edge between x = 2.0 and 111.886 um. All pins
-are on M5, and the places are pin centres.
+pin, in five groups that run west to east in the order of the top's units
+that they serve along the band (registers and sequencer, then clock, reset
+and scan, the energy sum and the combiner), so that the nets of the four
+partitions leave the band's edge above them without crossing. All pins are
+on M5. The floorplan places each from ``flow/srsf_ru/pins.csv``, which
+``scripts/pin_file.py`` wrote from the final DEF of the 1.1 release build of
+f434ff7, and the placed and final DEFs are checked against it, so that a
+netlist change moves no pin. Release 1.2 keeps them all: with the stage
+fences above each partition's pins and the egress buffer split about the DU
+pins, the band's units stand over the pins that they use. The places are pin
+centres.
 
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - edge
-     - share and region (x, um)
-     - placed (x, um)
-   * - ``ru_axis_tvalid``, ``ru_axis_tlast``, ``ru_axis_tready``
-     - south
-     - free
-     - 27.276 to 27.468
-   * - ``ru_axis_tdata[127]`` to ``ru_axis_tdata[0]``, in bus order
-     - south
-     - free
-     - 27.564 to 39.756, pitch 0.096
-   * - ``cfg_*`` and ``sym_*`` (134 pins)
-     - north
-     - 31%, 2.0 to 36.1
-     - 23.244 to 36.012
-   * - ``seq_*`` (96)
-     - north
-     - 22%, 36.1 to 60.2
-     - 43.788 to 60.204
-   * - ``core_clk``, ``rst_n`` and ``scan_*`` (20)
-     - north
-     - 6%, 60.2 to 66.8
-     - 60.300 to 66.828
-   * - ``energy_*`` (39)
-     - north
-     - 9%, 66.8 to 76.7
-     - 66.924 to 70.572
-   * - ``hold_*`` (146)
-     - north
-     - 32%, 76.7 to 111.9
-     - 76.812 to 90.732
+====================================================  =====  ===========================
+ports                                                 edge   place (x, um)
+====================================================  =====  ===========================
+``ru_axis_tvalid``, ``ru_axis_tlast``, ``ru_axis_tready``  south  39.552 to 39.744
+``ru_axis_tdata[*]``                                  south  27.276 to 39.456
+``cfg_*`` and ``sym_*`` (134 pins)                    north  23.244 to 36.012
+``seq_*`` (96)                                        north  37.548 to 60.204
+``core_clk``, ``rst_n`` and ``scan_*`` (20)           north  60.300 to 66.828
+``energy_*`` (39)                                     north  66.924 to 70.572
+``hold_*`` (146)                                      north  76.812 to 90.732
+====================================================  =====  ===========================
 
 The ingress handshake pins stand together because ``ru_axis_tready``
 follows ``ru_axis_tlast`` through a few gates of the ingress.
@@ -152,102 +132,142 @@ is therefore a multiple of 48 nm, which sets the channel, and the die follows
 from the strips and the channels.
 
 The band keeps the eight band macros along the north core edge in two groups
-of four. A group is built of two pairs, each an MY and an R0 macro whose pins
-face a 20 um channel between them (``TOP_MACRO_CHANNEL``), and the two pairs
-stand back to back and abut exactly. Snapped to the site grid, abutting
-obstructions had stood 20 nm apart, under the M4 spacing. A group is
-106.88 um wide.
+of two pairs. A pair is an MY and an R0 macro whose pins face a 20 um pin
+channel between them (``TOP_MACRO_CHANNEL``), and two pairs that stand back
+to back abut exactly. Snapped to the site grid, abutting obstructions had
+stood 20 nm apart, under the M4 spacing. A pair is 53.44 um wide.
 
-======================================  ===================  ==================================
-group                                   macros               x of the four macros, um
-======================================  ===================  ==================================
-base-sequence table (``*bseq*``)        ``u_bseq_table``     1.080, 37.800, 54.520, 91.260
-egress buffer (``*egress*``)            ``u_egress``         300.024, 336.744, 353.464, 390.204
-======================================  ===================  ==================================
+Band units
+~~~~~~~~~~
 
-The base-sequence group stands at the west end of the band and the egress
-group from x = 300 um, so that the 192 um between them hold the registers,
-the sequencer, the sorter and the energy sum in the order of their data flow,
-and the egress logic and most of its combiner lie east of their macros under
-the DU pins. With the two groups 40 um apart about the centre, the sorter
-(2,760 um2 of cells) had found no room in the band and was strung down the
-channel between ``u_ru1`` and ``u_ru2`` to the south strip and back. That
-channel still takes some of the band's logic, as it lies under the middle of
-the band. In the final layout of release 1.1, 5,707 of the sorter's 16,535
-cells and 364 of the energy sum's 1,258 stand there (2,310 and 889 in 1.0),
-and the tightest gcell of global routing (119%) lies at the channel's mouth,
-at (259.9, 194.9) um.
+The band's room was sized from the units' cell areas in the 1.1 layout
+(final DEF of the release build of f434ff7, ``make band-units`` with
+``BAND_UNITS_DEF`` set to it). A unit's region is its cell area at the
+placement density of 60%, and its width is that region over the band's
+53.487 um of rows.
 
-An exclusive region for the energy sum and the sorter over the band's full
-height, ending at the first north pin of ``u_ru2`` and sized from their
-3,064.7 um2 of cells at 72% (x = 201.744 to 281.394 um), empties the
-channel. The band then lacks room for the threshold words of ``u_regs``, the
-sequencer or the partitions' configuration stages, which move into the
-strips or the egress group's pin channels. Fifteen placements with such
-fences cost 39 to 165 ps of setup at global route, or overflowed 377 to
-8,320 gcell edges, against -18.9 ps and 242 edges without a fence from the same netlist (run record
-021), so the floorplan keeps no fence there.
+==========================  ======  ========  ==========  ========
+unit                        cells   um2       region um2  width um
+==========================  ======  ========  ==========  ========
+sorter                      16,535  2,889.4   4,815.7     90.0
+energy sum                  1,258   235.9     393.1       7.4
+threshold registers         4,446   1,565.1   2,608.5     48.8
+register bank               4,838   798.4     1,330.6     24.9
+sequencer                   2,292   418.3     697.2       13.0
+base-sequence logic         802     136.0     226.7       4.2
+combiner                    2,256   435.0     725.1       13.6
+egress scheduler            6,870   1,251.4   2,085.7     39.0
+configuration stages        108     39.6      66.0        1.2
+spine stages                576     213.9     356.5       6.7
+partition output stages     228     87.7      146.2       2.7
+pass-through stages         744     234.6     391.1       7.3
+AHB slave and crossing      335     68.5      114.2       2.1
+repeaters, hold buffers,    20,476  2,384.2   3,973.7     74.3
+clock tree and other cells
+all                         63,779  10,763.5  17,939.2
+==========================  ======  ========  ==========  ========
+
+The band has 26,864 um2 of core, of which the macros take 5,618 um2 and the
+strips under the pairs 2,078 um2, so 19,168 um2 are left for logic,
+3,360 um2 of them in the pin channels. The units fill that room to 94% at
+60%, so the floorplan can keep the channels closed only where the logic has
+room beside the partitions' north pins that it serves. In 1.1 the egress
+group stood at x = 300.024 to 406.904 um, in front of the sorter, and the
+band's logic between the groups (the registers, the sequencer, the sorter
+and the energy sum, 9,845 um2 of region) had 188 um of full-height rows
+(10,056 um2) with the thresholds in the table group's pin channels. The
+sorter spread into the open channel between ``u_ru1`` and ``u_ru2``.
+
+Band macro floorplan
+~~~~~~~~~~~~~~~~~~~~
+
+The base-sequence group stays at the west end (x = 1.080 to 107.960 um),
+where the spine starts towards the partitions' north pins. The egress
+buffer's group stands at the band's east end (x = 396.414 to 503.294 um),
+under the DU pins (x = 410.9 to 427.7 um, 18 of them over its first macro's
+east edge, the rest over its first pin channel). Between the groups the band
+has 284.4 um of full-height rows (15,212 um2), and its units lie there in the
+order of their data flow: the registers and the sequencer in the west, then
+the energy sum, the thresholds and the sorter, and the egress scheduler and
+the combiner next to the egress buffer, with the pass-through bus in the
+partition row below.
+
+==========================  ===================  ==================================
+group                       macros               x of the four macros, um
+==========================  ===================  ==================================
+base-sequence table         ``u_bseq_table``     1.080, 37.800, 54.520, 91.240
+egress buffer               ``u_egress``         396.414, 433.134, 449.854, 486.574
+==========================  ===================  ==================================
+
+Three macro placements were tried from the same netlist (run record "023
+Band macro floorplan"): this one, the egress buffer split into its two
+banks about the DU pins (x = 353.484 and 449.874 um), and the 1.1 placement
+(x = 300 um). The 1.1 placement could not hold the band's units with the
+channels closed (3,622 edges over capacity at global route). The split
+buffer and the east end both routed with few edges over capacity, and the
+east end came out better in setup once the scan chains were stitched after
+global placement.
+
+The band's units fill 94% of its room at a density of 0.60, and at that
+density global placement spilled threshold registers, energy-sum registers
+and their repeaters through the channels into the south strip. The top
+places at 0.68 (``PLACE_DENSITY``), at which the units need 83% of the room.
+
+The channels hold no logic of the band. Global placement sees soft
+blockages over them, between the tap columns that the tap step puts in each
+channel, and legalization sees hard ones over the same boxes, which move
+out the cells that global placement had left there. After detailed
+placement the hard blockages keep only the channels' top rows, above the
+bus rows, so that repair can put repeaters lower in the channels for the
+pass-through bus and for the nets to the south strip. Each partition's
+spine, symbol, configuration and output stage flops (220 a partition) are
+fenced into x = 20 to 64 um of the partition and 8.64 um above its north
+edge, over its own pins. Without the fence they found no room there, global
+placement drove up to 294 of their cells through the partitions into the
+strips, and the clock tree's mean insertion rose by about 170 ps.
+
+The top's scan chains are stitched by location after its global placement.
+Stitched after the placement without pins, as at the partition, they had
+chained the energy sum's input registers along the south strip, 190 um from
+the partitions' pins that feed them.
 
 The macros' row (y = 207.36 um) is the highest that puts their M4 pins on M4
 tracks, since the router reaches no macro pin off its tracks. The 9.72 um
-between the partitions and that row, under each group, carries the
-partitions' north pins, the macros' nets and the traffic around the group. A
-soft blockage keeps the placer out of it, because cells placed there left
-detailed routing 2,906 violations that it could not close. An 8 um pin
-channel left the macros' nets too narrow a mouth, and global routing
-overflowed there. Over a macro only M6 runs east and west, so DU pins above
-the egress macros drew the port nets across them, and global routing
-overflowed there as well. The AHB and DU pins therefore start 4 um east of
-their macro groups.
+between the partitions and that row, under each pair, carries the
+partitions' north pins, the macros' nets and the traffic around the pair. A
+soft blockage keeps the placer out of it, but for the stage fences, because
+cells placed there left detailed routing 2,906 violations that it could not
+close. An 8 um pin channel left the macros' nets too narrow a mouth, and
+global routing overflowed there. Over a macro only M6 runs east and west, so
+DU pins above the egress macros drew the port nets across them, and global
+routing overflowed there as well.
 
-Pins of the top are on M7 (north and south) and M6 (west and east).
+Pins of the top are on M7 (north and south) and M6 (west and east). Their
+places are part of the block's interface, so the floorplan places every
+signal pin from ``flow/srsf_top/pins.csv`` (layer and corners in database
+units), and the pin placer chooses none. ``scripts/pin_file.py`` wrote the
+file once from the final DEF of the 1.1 release build of f434ff7, and
+checks the placed and the final DEF of every build against it. Release 1.2
+keeps every one of the 1,364 pins at its 1.1 place. A pin moves only with a
+stated reason in the integration notes and a new file.
 
-.. list-table::
-   :header-rows: 1
+==========================================================  =====  =====  ==============================================
+ports                                                       pins   edge   place (centres, um)
+==========================================================  =====  =====  ==============================================
+``ruN_axis_*``                                              131 N  south  x = 31.632 to 48.272, 157.584 to 174.224,
+                                                                          283.408 to 300.048 and 409.232 to 425.872
+``upb_in_*``                                                258    west   y = 160.656 to 193.552
+``upb_out_*``                                               258    east   y = 160.656 to 193.552
+``ahb_*``                                                   90     north  x = 112.016 to 189.968
+``fabric_clk``, ``fabric_rst_n``, ``core_rst_n``, ``scan_*``  101    north  x = 192.272 to 272.144
+``core_clk``                                                1      north  x = 253.328
+``du_axis_*``                                               132    north  x = 410.896 to 427.664
+==========================================================  =====  =====  ==============================================
 
-   * - ports
-     - pins
-     - edge
-     - region
-     - placed
-   * - ``ruN_axis_*``
-     - 131 each
-     - south
-     - under partition N's own pins, in their order, widened about their middle
-     - x = 31.632 to 48.272, 157.584 to 174.224, 283.408 to 300.048 and 409.232 to 425.872 for N = 0 to 3
-   * - ``upb_in_*``
-     - 258
-     - west
-     - y = 10.48 to 193.64 (the partition row less 4 um at each end)
-     - y = 160.656 to 193.552
-   * - ``upb_out_*``
-     - 258
-     - east
-     - y = 10.48 to 193.64
-     - y = 160.656 to 193.552
-   * - ``ahb_*``
-     - 90
-     - north
-     - x = 111.96 to 190.21
-     - x = 112.016 to 189.968
-   * - ``core_clk``, ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``, ``scan_*``
-     - 4 and 98
-     - north
-     - x = 192.21 to 272.21
-     - x = 192.272 to 272.144
-   * - ``du_axis_*``
-     - 132
-     - north
-     - x = 410.88 to 494.41
-     - x = 412.944 to 436.752
-
-The partition's pin placer packs its RU pins into about 12.5 um of its south
-edge, so the top reads their places from the partition's LEF and puts its
-``ruN_axis_*`` pins straight under them, in the same order, on every second
-M7 track (0.128 um). That pitch is a little wider than the partition's, so
-the region is widened about the middle of the partition's pins, with 1 um
-spare on each side. Their wires then cross the 6.48 um strip instead of
-running along it, which matters most for ``tlast`` and ``tready``.
+The ``ruN_axis_*`` pins stand straight under partition N's own RU pins, in
+the same order, on every second M7 track (0.128 um), so that their wires
+cross the 6.48 um strip instead of running along it, which matters most for
+``tlast`` and ``tready``.
 
 Pass-through
 ------------
@@ -255,13 +275,19 @@ Pass-through
 The first stage of ``u_passthru`` (its 258 flops whose data come from
 ``upb_in_*``) is fenced into the channel between ``u_ru0`` and ``u_ru1``
 (x = 120.366 to 132.336 um), and the second stage into the channel between
-``u_ru2`` and ``u_ru3`` (x = 372.078 to 384.048 um). The three segments of the
-bus are then about 126, 252 and 126 um, and each is one cycle. Its nets are
-held to M6 and M7 from global placement on (1,032 nets), so that estimates
-and repairs see the wide layers that they cross the partitions on. Their
-repeaters stand in the strips, the channels and the band, since the
+``u_ru2`` and ``u_ru3`` (x = 372.078 to 384.048 um), each in the rows of the
+bus (``TOP_PASSTHRU_ROWS``, y = 150.12 to 195.48 um), since the bus pins
+stand at y = 160.7 to 193.6 um. The inverters between the stages join the
+second fence, and every clock tree buffer whose loads all lie in one fence
+joins it after the tree is built. Standing in the first free rows past the
+fence, those leaves had drawn the top's worst supply drop at the channel
+mouths, where the rows are fed by three strap pairs only. The three
+segments of the bus are about 126, 252 and 126 um, and each is one cycle.
+Its nets are held to M6 and M7 from global placement on (1,032 nets), so
+that estimates and repairs see the wide layers that they cross the
+partitions on. Their repeaters stand in the strips and the band, since the
 partitions take none. The ECO sizes every repeater of the bus whose pins span
-more than 40 um up to ``INVx8`` or ``BUFx12f`` (1,064 repeaters at the top).
+more than 40 um up to ``INVx8`` or ``BUFx12f``.
 
 Layers
 ------
