@@ -82,17 +82,17 @@ fences above each partition's pins and the egress buffer split about the DU
 pins, the band's units stand over the pins that they use. The places are pin
 centres.
 
-====================================================  =====  ===========================
-ports                                                 edge   place (x, um)
-====================================================  =====  ===========================
-``ru_axis_tvalid``, ``ru_axis_tlast``, ``ru_axis_tready``  south  39.552 to 39.744
-``ru_axis_tdata[*]``                                  south  27.276 to 39.456
-``cfg_*`` and ``sym_*`` (134 pins)                    north  23.244 to 36.012
-``seq_*`` (96)                                        north  37.548 to 60.204
-``core_clk``, ``rst_n`` and ``scan_*`` (20)           north  60.300 to 66.828
-``energy_*`` (39)                                     north  66.924 to 70.572
-``hold_*`` (146)                                      north  76.812 to 90.732
-====================================================  =====  ===========================
+============================================================  =====  ===========================
+ports                                                         edge   place (x, um)
+============================================================  =====  ===========================
+``ru_axis_tvalid``, ``ru_axis_tlast``, ``ru_axis_tready``     south  39.564 to 39.756
+``ru_axis_tdata[*]``                                          south  27.276 to 39.468
+``cfg_*`` and ``sym_*`` (134 pins)                            north  23.244 to 36.012
+``seq_*`` (96)                                                north  37.548 to 60.204
+``core_clk``, ``rst_n`` and ``scan_*`` (20)                   north  60.300 to 66.828
+``energy_*`` (39)                                             north  66.924 to 70.572
+``hold_*`` (146)                                              north  76.812 to 90.732
+============================================================  =====  ===========================
 
 The ingress handshake pins stand together because ``ru_axis_tready``
 follows ``ru_axis_tlast`` through a few gates of the ingress.
@@ -251,18 +251,18 @@ checks the placed and the final DEF of every build against it. Release 1.2
 keeps every one of the 1,364 pins at its 1.1 place. A pin moves only with a
 stated reason in the integration notes and a new file.
 
-==========================================================  =====  =====  ==============================================
-ports                                                       pins   edge   place (centres, um)
-==========================================================  =====  =====  ==============================================
-``ruN_axis_*``                                              131 N  south  x = 31.632 to 48.272, 157.584 to 174.224,
-                                                                          283.408 to 300.048 and 409.232 to 425.872
-``upb_in_*``                                                258    west   y = 160.656 to 193.552
-``upb_out_*``                                               258    east   y = 160.656 to 193.552
-``ahb_*``                                                   90     north  x = 112.016 to 189.968
-``fabric_clk``, ``fabric_rst_n``, ``core_rst_n``, ``scan_*``  101    north  x = 192.272 to 272.144
-``core_clk``                                                1      north  x = 253.328
-``du_axis_*``                                               132    north  x = 410.896 to 427.664
-==========================================================  =====  =====  ==============================================
+================================================================  =====  =====  ==============================================
+ports                                                             pins   edge   place (centres, um)
+================================================================  =====  =====  ==============================================
+``ruN_axis_*``                                                    131 N  south  x = 31.632 to 48.272, 157.584 to 174.224,
+                                                                                283.408 to 300.048 and 409.232 to 425.872
+``upb_in_*``                                                      258    west   y = 160.656 to 193.552
+``upb_out_*``                                                     258    east   y = 160.656 to 193.552
+``ahb_*``                                                         90     north  x = 112.016 to 189.968
+``fabric_clk``, ``fabric_rst_n``, ``core_rst_n``, ``scan_*``      101    north  x = 192.272 to 272.144
+``core_clk``                                                      1      north  x = 253.328
+``du_axis_*``                                                     132    north  x = 410.896 to 427.664
+================================================================  =====  =====  ==============================================
 
 The ``ruN_axis_*`` pins stand straight under partition N's own RU pins, in
 the same order, on every second M7 track (0.128 um), so that their wires

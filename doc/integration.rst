@@ -178,11 +178,11 @@ table gives each instance's origin as the final DEF places it.
      - R0
    * - ``u_bseq_table.g_macro[0]`` to ``[3]``
      - ``fakeram_256x64``
-     - 1.080, 37.800, 54.520, 91.260 at y = 207.360
+     - 1.080, 37.800, 54.520, 91.240 at y = 207.360
      - MY, R0, MY, R0
    * - ``u_egress.g_macro[0]`` to ``[3]``
      - ``fakeram_256x64``
-     - 300.024, 336.744, 353.464, 390.204 at y = 207.360
+     - 396.414, 433.134, 449.854, 486.574 at y = 207.360
      - MY, R0, MY, R0
    * - slice banks of ``gen_slice[0]`` and ``[1]``, in each partition
      - ``fakeram_256x64``
@@ -210,14 +210,20 @@ Keep-outs inside the block:
      - rows stop 2 um from it along x and 1 um along y
      - ``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y`` of both levels' flow settings
    * - soft placement blockages
-     - (1.080, 197.640) to (107.960, 207.360) and (300.000, 197.640) to (406.880, 207.360)
-     - keep cells out of the channel under each band macro group, which carries the partitions' north pins
+     - (1.080, 197.640) to (107.960, 207.360) and (396.414, 197.640) to (503.294, 207.360), less the stage fences
+     - keep cells out of the rows under each band macro group, which carry the partitions' north pins
+   * - channel blockages
+     - in each channel between the tap columns, soft below the band and hard from y = 195.480 up after placement
+     - keep the band's logic out of the channels
+   * - fences ``partition_stages0`` to ``3``
+     - x = 20 to 64 um of each partition, from y = 197.640 to 206.280
+     - the partition's spine, symbol, configuration and output stage flops (220 each)
    * - fence ``passthru_stage1``
-     - (120.366, 6.480) to (132.336, 197.640)
-     - first pass-through stage only
+     - (120.366, 150.120) to (132.336, 195.480)
+     - first pass-through stage and the clock buffers that feed only it
    * - fence ``passthru_stage2``
-     - (372.078, 6.480) to (384.048, 197.640)
-     - second pass-through stage only
+     - (372.078, 150.120) to (384.048, 195.480)
+     - second pass-through stage, the inverters before it and the clock buffers that feed only it
 
 The chip places nothing inside the outline and routes nothing over it,
 because every layer from M1 to M9 is in use there.
@@ -228,8 +234,10 @@ Pins
 Every signal pin of the top lies on the die edge. Pins on the north and
 south edges are M7 shapes 0.032 um wide and 0.069 um deep, and pins on the
 west and east edges are M6 shapes 0.069 um deep and 0.032 um high. Positions
-are the pin centres in the final DEF. Where the order is free, the pin
-placer chose it within the span.
+are the pin centres in the final DEF. Every pin stands where the block's
+pin file (``flow/srsf_top/pins.csv``) puts it, and each build checks its
+placed and final DEF against that file, so that a pin moves only in a
+release that says so. Release 1.2 moved none.
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +302,8 @@ shapes 0.024 um wide and 0.084 um deep. On its south edge
 39.468 at a pitch of 0.096 um, followed by ``ru_axis_tvalid``,
 ``ru_axis_tlast`` and ``ru_axis_tready`` at x = 39.564, 39.660 and 39.756.
 All other signal pins are on its north edge between x = 23.244 and 90.732,
-and the partition's LEF gives each one's place. Its
+and the partition's LEF and pin file (``flow/srsf_ru/pins.csv``) give each
+one's place. Its
 supply pins are its 52 VDD and 52 VSS M5 straps over its full height.
 
 Routing layers
