@@ -63,8 +63,14 @@ A level is named ``ru`` or ``top`` in a target.
      - copies the placed top's feed points into both sign-off configurations, or compares them
    * - ``check-withdrawn``
      - looks for the withdrawn macro in every file under ``build/``
+   * - ``check-pins-LEVEL``
+     - compares the level's final DEF with its pin file (``flow/LEVEL/pins.csv``) and fails on any pin that moved
+   * - ``band-units``
+     - the band's units by cell area and by region in the top's final DEF (``BAND_UNITS_DEF``), failing on a sorter, energy-sum, threshold or sequencer cell or an overflowing gcell edge of the final global route in a channel
+   * - ``congestion-map``
+     - estimated routing demand and cell density of the placed top, as pictures (``CONGESTION_DEF``, ``CONGESTION_OUT``)
    * - ``check-fail``
-     - runs the withdrawn-macro, SLVT, floorplan and feed checks on their bad inputs
+     - runs the withdrawn-macro, SLVT, floorplan, feed, band-unit and pin checks on their bad inputs
    * - ``views``, ``handoff-LEVEL``, ``check-views``, ``check-fail-views``
      - hand-off views and their checks (section Hand-off views)
    * - ``own-checks``, ``own-*``
@@ -76,8 +82,10 @@ A level is named ``ru`` or ``top`` in a target.
    * - ``versions``
      - prints the version of every tool
 
-The GDS stage also runs the withdrawn-macro and SLVT checks on the level's
-final files.
+The GDS stage also runs the withdrawn-macro, SLVT and pin checks on the
+level's final files, and the placement stage the pin check on the placed
+DEF. ``scripts/pin_file.py write`` wrote each level's pin file once, from the
+final DEF of the 1.1 release build, and a pin moves only with a new file.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +162,8 @@ slack steps, floorplan and own checks      11
 A clean clone of 671b307 passed again, 15 of 15 steps in 53 minutes, beside a
 clean clone that ran ``make signoff`` (runs/018), and a clean clone of the
 1.1 release commit f434ff7 passed 15 of 15 in 58 minutes, beside the release
-build (runs/022).
+build (runs/022). A clean clone of the 1.2 release commit 7575032 passed 15 of
+15 in 52 minutes, beside the release build (runs/024).
 
 Own checks
 ----------
@@ -202,7 +211,8 @@ and then runs ``make check-views``. ``make handoff-ru`` or ``make
 handoff-top`` writes one level's views alone. The views are never committed.
 The integration notes, section Views, list them and say how they are written.
 
-``make check-views`` runs two checks on the views:
+``make check-views`` runs the pin check on both levels' final DEFs and two
+checks on the views:
 
 - ``scripts/check_withdrawn.py`` fails if ``fakeram_256x128`` names a
   structure in any GDS (read with KLayout's Python module at ``PYTHON_EXE``)

@@ -98,6 +98,18 @@ routing ended with 39 edges over capacity, none in a channel, and setup at
 -0.9 ps. B9 routed at +18.2 ps setup and +0.2 ps hold with no ECO round, and
 sign-off's ``slack`` and ``electrical`` passed (+22.9 ps, +1.5 ps).
 
+In B9's final layout six copies of the threshold words' clock gates stood in
+the first channel (x = 127.6 to 129.2 um, y = 120.7 to 149.6 um). The clock
+tree step had placed each copy at the centre of its registers, some of which
+had spilled into the south strip, and that centre lay in the channel. A copy
+now starts at the register nearest that centre. The release build of 1.2
+(run record 024) has no copy in a channel, but one original gate,
+``u_regs.g_bank[1].g_threshold[17].u_gate.u_icg``, stands at (122.688,
+93.690) um in the first channel, where legalization put it next to that
+word's registers in the south strip (18 threshold cells stand in the strips
+in that layout). It is the one cell of the four units in a channel, and
+the bar of none misses by it.
+
 The split buffer (A) kept the egress scheduler under the DU pins, but every
 try of it ended at -12.3 ps or worse at global route, and the threshold read
 path (``u_regs.port_ue`` to ``threshold_pick``) missed sign-off by 14.3 ps
@@ -127,3 +139,30 @@ On a copy of the 1.1 layout with those leaves moved into their fence, the
 solver read 1.48% on VDD and 1.39% on VSS, against 1.94% and 1.76% (an
 estimate on an edited database, not a layout). Each tree buffer whose loads
 all lie in one fence now joins it after the tree is built.
+
+Congestion maps
+---------------
+
+The maps are the routing demand that OpenROAD estimates from the placed
+DEF (RUDY), drawn by ``make congestion-map`` and reduced to 800 pixels and
+64 colours: runs/floorplan/023-rudy-1.1.png for the placed top of the 1.1
+release build and runs/floorplan/023-rudy-1.2.png for that of the 1.2
+release build. In 1.1 the middle channel carries a column of demand from
+the band down to the south strip. In 1.2 the channels show the demand of
+the bus rows alone, and the band's demand is spread between the groups.
+
+The routed layouts are drawn by ``flow/scripts/picture.tcl``:
+runs/floorplan/023-layout-1.1.png for 1.1, with the bundle of wires down the
+middle channel, and doc/images/srsf_top.png for 1.2.
+
+Not done
+--------
+
+- Only the release build of the chosen floorplan ran the whole sign-off.
+  Of the tries, A3 (after ECO rounds), B8 and B9 ran sign-off's ``slack``
+  and ``electrical`` checks alone.
+- The tries' congestion reports of B4 and B5 were overwritten by later tries
+  in the same folder, so their edges in the channels are not known.
+- The partition's pins were not moved: the stage fences stand over the
+  partitions' north pins, and the band's units lie over the pins that they
+  use.

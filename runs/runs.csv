@@ -56,3 +56,19 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 021-band-fence M,grt,-52.1,,-52.5,518,,
 022-release-1.1 srsf_ru,final,5.75,0.0,8.9,,0,7957
 022-release-1.1 srsf_top,final,7.8,0.0,9.9,380,0,10764
+023-band-macro-floorplan B1,grt,-15.3,,3.2,27,,
+023-band-macro-floorplan A1,grt,-20.2,,-4.3,26,,
+023-band-macro-floorplan B2,grt,7.4,,9.6,18,,
+023-band-macro-floorplan A2,grt,-25.8,,3.3,8,,
+023-band-macro-floorplan B3,grt,-57.9,,-5.6,32,,
+023-band-macro-floorplan B4,grt,-41.6,,-1.7,25,,
+023-band-macro-floorplan B5,grt,-47.8,,3.6,36,,
+023-band-macro-floorplan A3,grt,-12.3,,4.7,69,,
+023-band-macro-floorplan A4,grt,-34.4,,4.4,57,,
+023-band-macro-floorplan A5,grt,-66.9,,2.2,27,,
+023-band-macro-floorplan C1,grt,-126.7,,-12.0,3622,,
+023-band-macro-floorplan B6,grt,-8.2,,4.7,34,,
+023-band-macro-floorplan B8,grt,-9.9,,10.1,78,,
+023-band-macro-floorplan B9,grt,-0.9,,5.2,39,,
+024-release-1.2 srsf_ru,final,5.9,0.0,8.7,,0,7982
+024-release-1.2 srsf_top,final,21.1,0.0,10.3,27,0,9871

@@ -14,17 +14,17 @@ srsf_ru-final,timed_endpoints,26368
 srsf_ru-final,wire_length_um,324086
 srsf_top-final,bench_decision_cycles,6633
 srsf_top-final,bench_symbol_cycles,6528
-srsf_top-final,cell_area_um2,10763.5
+srsf_top-final,cell_area_um2,9871.45
 srsf_top-final,core_area_um2,125574
 srsf_top-final,die_area_um2,127217
 srsf_top-final,excepted_endpoints,348
 srsf_top-final,exceptions,10
 srsf_top-final,hold_slack_ns,0.009904
-srsf_top-final,logic_power_mw,30.7363
+srsf_top-final,logic_power_mw,26.5196
 srsf_top-final,max_delays_ns,10.714
 srsf_top-final,period_ns,0.714
-srsf_top-final,power_mw,361.055
+srsf_top-final,power_mw,359.421
 srsf_top-final,setup_slack_ns,0.007841
-srsf_top-final,synth_cells,45268
+srsf_top-final,synth_cells,43760
 srsf_top-final,timed_endpoints,65852
-srsf_top-final,wire_length_um,1.03616e+06
+srsf_top-final,wire_length_um,829506
