@@ -9,14 +9,90 @@ the signal interfaces described in the interface chapter. This chapter gives
 what the chip team needs to place, feed, clock, test and time the block.
 
 Every measured figure below comes from the whole sign-off runs and the own
-checks of the release build of 1.1 (commit f434ff7, ``make signoff`` from a
-clean clone, run record 022) and names the run that made it. ``make views``
-ran in the same clone on the release databases. The sign-off runs are ``srsf_ru-final`` and
-``srsf_top-final``, the ``signoff`` command on each level's final layout,
-the partition first. Figures of 1.0 come from the clean build of 671b307,
-which equals 1.0, or from the build of 8efc604 where the text names it.
-Figures that rest on the typical-only view of ``fakeram_256x64`` are
-estimates, and the tables say so.
+checks of the release build of 1.2 (commit 7575032, ``make signoff`` from a
+clean clone, run record 024) and names the run that made it. ``make views``
+ran in the same clone on the release databases. The sign-off runs are
+``srsf_ru-final`` and ``srsf_top-final``, the ``signoff`` command on each
+level's final layout, the partition first. Figures of 1.1 come from the
+release build of f434ff7 (run record 022). Figures of 1.0 come from the
+clean build of 671b307, which equals 1.0, or from the build of 8efc604
+where the text names it. Figures that rest on the typical-only view of
+``fakeram_256x64`` are estimates, and the tables say so.
+
+Changes from 1.1
+----------------
+
+Release 1.2 changes the top's floorplan. The RTL, the constraints, the
+power grid and the ports of both levels are those of 1.1. Both levels were
+laid out again, and the partition from the same synthesized netlist as in
+1.1. The top's synthesis reads the partition's slow view, and it gave
+43,760 cells against 45,268.
+
+Every signal pin of both levels is placed from a pin file that was written
+from the 1.1 release DEF (``flow/srsf_top/pins.csv`` with 1,364 pins and
+``flow/srsf_ru/pins.csv`` with 566), and each build checks its placed and
+final DEF against that file. Release 1.2 moved no pin at either level, so
+the chip keeps the pin assignment of 1.1.
+
+The egress buffer's group moved from x = 300.024 um to the band's east end
+(x = 396.414 to 503.294 um, macros at 396.414, 433.134, 449.854 and
+486.574 um). The channels are closed to the band's logic. Global placement
+sees soft blockages over them and legalization hard ones, and after
+detailed placement only the channels' top rows, from y = 195.48 um, stay
+blocked. Each partition's 220 stage flops are fenced above its north pins.
+The pass-through fences take the bus rows (y = 150.12 to 195.48 um), and
+the inverters before the second stage and the clock buffers that feed only
+the stages join them. The top places at a density of 0.68 and stitches its
+scan chains after global placement, and each clock gate copy starts at the
+register nearest its group's centre. The ECO stage repairs in up to three
+rounds, at the top with a setup margin of 20 ps. The floorplan chapter
+(section Band macro floorplan) and the run record "023 Band macro
+floorplan" give the tries behind these choices.
+
+In the final layout no cell of the sorter, the energy sum or the sequencer
+stands in a channel (``scripts/band_units.py`` on the final DEF). One clock
+gate of a threshold word, ``u_regs.g_bank[1].g_threshold[17].u_gate.u_icg``,
+stands in the first channel at (122.688, 93.690) um. Three of the four
+registers that it clocks stand in the west and south strips, among the 18
+cells of the threshold words that spilled there. Global routing of the top ended with 27
+gcell edges over capacity, none of them in a channel, against 380 in 1.1.
+
+The 1.1 column comes from the release build of f434ff7 (run record 022)
+and the 1.2 column from that of 7575032. The last column names the run or
+report that gave both figures.
+
+=============================================  ============  ============  ==================================
+figure                                         1.1           1.2           run
+=============================================  ============  ============  ==================================
+clock gates in the partition (from the RTL)    141 (43)      151 (43)      final netlist
+partition power at the workload, TT            72.58 mW      73.22 mW      ``srsf_ru-final``, ``power``
+partition logic power, macros aside            32.49 mW      33.13 mW      ``srsf_ru-final``, ``goals``
+top's own logic power                          30.74 mW      26.52 mW      ``srsf_top-final``, ``goals``
+block logic power (4 x partition + top)        160.7 mW      159.0 mW      both runs
+block power at the workload, TT                361.06 mW     359.42 mW     ``srsf_top-final``, ``power``
+partition worst setup, ``func`` SS             +5.75 ps      +5.89 ps      ``srsf_ru-final``, ``slack``
+partition worst hold, ``func`` FF              +8.9 ps       +8.7 ps       ``srsf_ru-final``, ``slack``
+top worst setup, ``func`` SS                   +7.8 ps       +21.1 ps      ``srsf_top-final``, ``slack``
+top worst hold, ``func`` FF                    +9.9 ps       +10.3 ps      ``srsf_top-final``, ``slack``
+insertion delay of the partition's slow view   195.3 ps      195.0 ps      partition abstract
+top ``core_clk`` mean insertion, SS            338.0 ps      379.5 ps      ``srsf_top-final``, ``clocks``
+top ``fabric_clk`` mean insertion, SS          104.9 ps      78.5 ps       ``srsf_top-final``, ``clocks``
+top global route, gcell edges over capacity    380           27            flow's global route
+top's own cells, own IR check, VDD / VSS       1.94 / 1.76%  1.42 / 1.53%  ``make own-ir-top``
+=============================================  ============  ============  ==================================
+
+The top's own logic power fell by 4.22 mW. Its layout holds 55,725 cells
+against 63,779, its routed wire is 829,506 um against 1,036,159 um, and its
+clock network draws 7.02 mW against 10.09 mW. The top's worst setup path
+now runs from ``ru0_axis_tlast`` into ``u_ru0``, and its ECO stage needed
+one round. The mean ``core_clk`` insertion rose by 41.5 ps and that of
+``fabric_clk`` fell by 26.4 ps, so the chip must balance its tree against
+the new figures of the section Clocks. The partition draws 0.64 mW more,
+0.16 mW of it in its clock tree (4.35 mW against 4.19 mW).
+
+The own IR check's worst points on the top's own cells are no longer in the
+rows at the channel mouths but in the band macros at the two ends
+(``u_bseq_table.g_macro[0]`` on VDD and ``u_egress.g_macro[3]`` on VSS).
 
 Changes from 1.0
 ----------------
@@ -125,10 +201,13 @@ pins also holds the taps, fill cells and decaps, which the plain netlist
 leaves out, as the final netlist does. The PDK has one set of extraction
 rules, so the three SPEF files come from the same extraction.
 
-In the release clone of 1.1 ``make views`` ended with ``exit 0``, and its
-view check held the views to the routed levels::
+In the release clone of 1.2 ``make views`` ended with ``exit 0``. Its view
+check held the views to the routed levels and each level's final DEF to its
+pin file::
 
     check_withdrawn: PASS, fakeram_256x128 in none of 24 files (4 netlist, 2 GDS, 2 LEF, 6 Liberty, 6 SPEF, 4 SDC)
+    pin_file: PASS: all 566 pins of build/srsf_ru/final.def as in flow/srsf_ru/pins.csv
+    pin_file: PASS: all 1364 pins of build/srsf_top/final.def as in flow/srsf_top/pins.csv
     check_views: srsf_ru: PASS, 16 checks, 566 ports
     check_views: srsf_top: PASS, 5 checks, 1364 ports
 
@@ -323,8 +402,8 @@ M8, M9   power mesh only                    not used
 
 The partition obstructs M1 to M5 over its whole outline, so the top crosses
 it on M6 and M7 only. No layer up to M9 is left free for the chip over the
-block. The routed wire of the top is 1,036,159 um (M6 346,763 um, the largest
-share) and that of a partition 324,086 um (sign-off ``routing``,
+block. The routed wire of the top is 829,506 um (M6 309,808 um, the largest
+share) and that of a partition 322,458 um (sign-off ``routing``,
 ``srsf_top-final`` and ``srsf_ru-final``).
 
 Power
@@ -396,33 +475,33 @@ Static IR drop at the workload, with ideal supplies at the feed points, at
      - run
    * - partition
      - 1.0% (7 mV)
-     - 0.324% (2.26 mV at ``memory_clock_buffer_1``, 20.196, 95.31)
-     - 0.312% (2.18 mV at ``hold6064``, 20.115, 137.7)
+     - 0.233% (1.63 mV at ``clkbuf_leaf_5_core_clk``, 75.168, 55.35)
+     - 0.217% (1.52 mV at ``clkbuf_leaf_7_core_clk``, 76.14, 91.8)
      - ``srsf_ru-final``, ``ir``
    * - top, worst, each partition fed on its centre line
      - 2.0% (14 mV)
-     - 3.15% (22.0 mV at the node of ``u_ru3``, 441.48, 102.06), open
-     - 3.44% (24.1 mV at the node of ``u_ru2``, 315.432, 102.06), open
+     - 3.17% (22.2 mV at the node of ``u_ru3``, 441.48, 102.06), open
+     - 3.47% (24.3 mV at the node of ``u_ru2``, 315.432, 102.06), open
      - ``srsf_top-final``, ``ir``
    * - top's own cells, each partition fed on its centre line
      - 2.0%
-     - 1.63% (11.4 mV in the east strip at 500.688, 102.87)
-     - 1.46% (10.2 mV in the west strip at 4.374, 100.44)
+     - 1.64% (11.5 mV in the east strip at 500.688, 102.87)
+     - 1.47% (10.3 mV in the west strip at 4.374, 100.44)
      - voltage files of ``srsf_top-final``, ``ir``
    * - top's own cells, partitions drawn through their via stacks
      - 2.0%
-     - 1.94% (13.59 mV at 374.166, 198.45)
-     - 1.76% (12.34 mV at 381.402, 198.18)
+     - 1.42% (9.97 mV in ``u_bseq_table.g_macro[0]`` at 9.44, 228.528)
+     - 1.53% (10.72 mV in ``u_egress.g_macro[3]`` at 494.934, 228.144)
      - own check ``make own-ir-top``
    * - top at the partitions' via stacks
      -
-     - 0.74% (5.15 mV)
-     - 0.79% (5.55 mV)
+     - 0.74% (5.20 mV)
+     - 0.76% (5.31 mV)
      - own check ``make own-ir-top``
    * - both levels
      - 3%
-     - 1.06%, estimate
-     - 1.10%, estimate
+     - 0.98%, estimate
+     - 0.98%, estimate
      - partition's worst plus the top's at the stacks
 
 The sign-off run sets each partition's power on the partition instance. Its
@@ -430,8 +509,8 @@ solver gives the instance's supply pin a single node on M1, placed at the
 average of the pin's shapes, and that node is the one listed in the voltage
 file. The node is joined without resistance to the midpoint of each shape of
 the pin, and the pin's shapes are the partition's 52 M5 straps of the rail,
-each one shape 189 um long. The whole partition current (103.69 mA, from
-72.58 mW at 0.7 V) therefore enters the top's grid at the straps' midpoints
+each one shape 189 um long. The whole partition current (104.60 mA, from
+73.22 mW at 0.7 V) therefore enters the top's grid at the straps' midpoints
 on the partition's centre line (y = 102.06) and flows along M5 to the
 nearest via stacks. The current file lists no resistor at the node, and on
 every partition and rail the current that enters at the 52 midpoints adds up to
@@ -444,7 +523,7 @@ and gives the share of each partition's current that passes through the
 stacks near its centre line. The nearest row of stacks lies 0.92 um from
 the line on VDD (y = 102.98) and 1.78 um on VSS (y = 100.28). Within 6 um
 there are two rows on each rail, and within 12 um there are five on VDD and
-four on VSS. The even share of the 1,820 stacks is 57.0 uA.
+four on VSS. The even share of the 1,820 stacks is 57.5 uA.
 
 .. list-table::
    :header-rows: 1
@@ -460,53 +539,53 @@ four on VSS. The even share of the 1,820 stacks is 57.0 uA.
      - 76.4%
      - 94.2%
      - 4.3 uA
-     - 2.92%
+     - 2.94%
    * - ``u_ru1``, VDD
      - 55.0%
-     - 75.8%
-     - 93.0%
-     - 4.3 uA
-     - 3.07%
+     - 75.7%
+     - 92.9%
+     - 4.2 uA
+     - 3.09%
    * - ``u_ru2``, VDD
      - 55.9%
      - 77.1%
-     - 95.1%
-     - 3.9 uA
-     - 2.80%
+     - 95.0%
+     - 3.5 uA
+     - 2.82%
    * - ``u_ru3``, VDD
      - 54.8%
      - 75.5%
      - 92.6%
-     - 4.4 uA
-     - 3.15%
+     - 4.9 uA
+     - 3.17%
    * - ``u_ru0``, VSS
      - 46.9%
      - 75.9%
      - 91.0%
      - 5.1 uA
-     - 3.39%
+     - 3.42%
    * - ``u_ru1``, VSS
      - 47.3%
      - 76.8%
      - 92.2%
-     - 4.1 uA
-     - 3.26%
+     - 4.0 uA
+     - 3.28%
    * - ``u_ru2``, VSS
      - 46.8%
      - 75.8%
      - 90.7%
-     - 5.3 uA
-     - 3.44%
+     - 4.5 uA
+     - 3.47%
    * - ``u_ru3``, VSS
      - 47.6%
      - 77.5%
      - 93.2%
-     - 3.5 uA
-     - 3.07%
+     - 4.1 uA
+     - 3.09%
 
-From 291 to 397 stacks of each partition and rail carry some of the top's
-own current through the partition's straps, against the feed (1.25 to
-2.00 mA), so the stack currents add up to 106.19 to 107.68 mA and not to
+From 293 to 386 stacks of each partition and rail carry some of the top's
+own current through the partition's straps, against the feed (1.21 to
+1.81 mA), so the stack currents add up to 107.02 to 108.23 mA and not to
 the partition current. The shares above count that current with its sign.
 
 A partition draws its current through all of its stacks, not at its centre
@@ -527,19 +606,19 @@ at 714 ps and fabric clock at 1.43 ns):
      - power
      - run
    * - four partitions
-     - 290.3 mW (4 x 72.58 mW, each from the partition's own workload run)
+     - 292.9 mW (4 x 73.22 mW, each from the partition's own workload run)
      - ``srsf_top-final``, ``power``
    * - eight band macros
-     - 40.0 mW (3.90 mW each from the view and 1.1 mW each from the limits)
+     - 40.0 mW (3.90 to 3.92 mW each from the view and 1.1 mW each from the limits)
      - ``srsf_top-final``, ``power``
    * - top's own cells
-     - 30.7 mW
+     - 26.5 mW
      - ``srsf_top-final``, ``power``
    * - whole block
-     - 361.1 mW over a run of 40,092.6 ns
+     - 359.4 mW over a run of 40,092.6 ns
      - ``srsf_top-final``, ``power``
    * - one partition
-     - 72.58 mW over a run of 19,428.3 ns, of it 40.09 mW in its eight macros and 4.19 mW in its clock tree
+     - 73.22 mW over a run of 19,428.3 ns, of it 40.09 mW in its eight macros and 4.35 mW in its clock tree
      - ``srsf_ru-final``, ``power``
 
 Each macro is taken at 5 mW, as the specification asks: its view charges
@@ -578,66 +657,66 @@ the timing reports of each corner (``timing/func/<corner>/sta.tsv``) of
      - port registers from the mean (limit)
    * - top ``core_clk``
      - SS
-     - 338.0 ps
-     - 322.1 to 363.7 ps
-     - 41.7 ps
-     - 21.2 ps (35.7 ps)
+     - 379.5 ps
+     - 358.8 to 392.3 ps
+     - 33.5 ps
+     - 12.0 ps (35.7 ps)
    * - top ``core_clk``
      - TT
-     - 263.0 ps
-     - 247.6 to 291.9 ps
-     - 44.2 ps
-     - 23.1 ps (35.7 ps)
+     - 299.5 ps
+     - 277.5 to 312.0 ps
+     - 34.5 ps
+     - 12.5 ps (35.7 ps)
    * - top ``core_clk``
      - FF
-     - 222.6 ps
-     - 207.0 to 253.6 ps
-     - 46.6 ps
-     - 24.6 ps (35.7 ps)
+     - 257.0 ps
+     - 234.1 to 269.9 ps
+     - 35.8 ps
+     - 12.9 ps (35.7 ps)
    * - top ``fabric_clk``
      - SS
-     - 104.9 ps
-     - 102.9 to 105.8 ps
-     - 2.9 ps
-     - 1.9 ps (71.4 ps)
+     - 78.5 ps
+     - 78.0 to 79.1 ps
+     - 1.1 ps
+     - 0.6 ps (71.4 ps)
    * - top ``fabric_clk``
      - TT
-     - 82.3 ps
-     - 80.9 to 83.3 ps
-     - 2.4 ps
-     - 1.5 ps (71.4 ps)
+     - 61.2 ps
+     - 60.7 to 61.8 ps
+     - 1.1 ps
+     - 0.6 ps (71.4 ps)
    * - top ``fabric_clk``
      - FF
-     - 70.4 ps
-     - 69.1 to 71.3 ps
-     - 2.1 ps
-     - 1.3 ps (71.4 ps)
+     - 52.0 ps
+     - 51.4 to 52.7 ps
+     - 1.3 ps
+     - 0.7 ps (71.4 ps)
    * - partition ``core_clk``
      - SS
-     - 191.7 ps
-     - 184.1 to 202.1 ps
-     - 18.0 ps
-     - 10.4 ps (35.7 ps)
+     - 191.2 ps
+     - 181.5 to 208.7 ps
+     - 27.2 ps
+     - 17.5 ps (35.7 ps)
    * - partition ``core_clk``
      - TT
-     - 149.0 ps
-     - 142.1 to 158.0 ps
-     - 16.0 ps
-     - 9.0 ps (35.7 ps)
+     - 148.6 ps
+     - 139.3 to 161.4 ps
+     - 22.1 ps
+     - 12.9 ps (35.7 ps)
    * - partition ``core_clk``
      - FF
-     - 126.2 ps
-     - 119.4 to 135.5 ps
-     - 16.1 ps
-     - 9.3 ps (35.7 ps)
+     - 125.8 ps
+     - 116.5 to 136.6 ps
+     - 20.1 ps
+     - 10.8 ps (35.7 ps)
 
 The top's rows count its own 14,902 ``core_clk`` and 90 ``fabric_clk``
 registers, and the partition's rows its 6,108. The largest clock slew at a
-register is 33.2 ps at TT in the top and 27.9 ps in the partition, against
+register is 31.1 ps at TT in the top and 35.0 ps in the partition, against
 60 ps. Inside the top, buffers in front of each partition's clock pin bring
 the partitions' registers to the top's mean arrival (the floorplan chapter,
 section Clock tree). The partitions' timing views require a period of at
-least 704.5 ps at SS, so ``core_clk`` keeps 9.5 ps on that check
+least 700.1 ps at SS, so ``core_clk`` keeps 13.9 ps on that check
 (``srsf_top-final``, ``min_period.rpt``).
 
 What the chip's tree must provide:
@@ -645,7 +724,7 @@ What the chip's tree must provide:
 * ``core_clk`` and ``fabric_clk`` at their pins, with the edge of the
   modelled driver or a faster one.
 * A balance that takes the block as a sink whose insertion delay is the mean
-  above (338.0 ps for ``core_clk`` and 104.9 ps for ``fabric_clk`` at SS).
+  above (379.5 ps for ``core_clk`` and 78.5 ps for ``fabric_clk`` at SS).
   Every port budget counts from the block's mean register arrival, so any
   offset between the chip's interface registers and that mean comes out of
   the budgets in the section Timing.
@@ -704,10 +783,10 @@ Test
 ----
 
 Every register is an ``SDFH`` scan flop, and every clock gate is an
-``ICGx1`` whose test enable is ``scan_en``. The top's netlist holds 567
-gates (204 from the RTL and 363 copies placed near their registers) and the
-partition's 141 (43 and 98). A clock gate also opens while its domain is in
-reset.
+``ICGx1`` whose test enable is ``scan_en``. The top's final netlist holds
+523 gates (204 from the RTL and 319 copies placed near their registers) and
+the partition's 151 (43 and 108). A clock gate also opens while its domain
+is in reset.
 
 =========  ===========  =============  ============  ============  ====================
 mode       ``scan_en``  ``scan_mode``  core_clk      fabric_clk    timed by
@@ -744,9 +823,10 @@ Clocks and modes). The resets may stay asserted while the chains shift.
 
 The chain lengths come from the scan-chain reports of the build
 (``scan_chains.tsv`` of each level). The flops have an inverted output only,
-so a chain of odd length returns its pattern inverted at ``scan_out``. All
-516 flops of the pass-through stages are in chain 33, as traced in the final
-netlist, so ``upb_out_*`` carries chain data while the chains shift.
+so a chain of odd length returns its pattern inverted at ``scan_out``. The
+516 flops of the pass-through stages are in chains 33 (323 flops) and 34
+(193), as traced in the final netlist, so ``upb_out_*`` carries chain data
+while the chains shift.
 
 Timing
 ------
@@ -806,40 +886,40 @@ path starts or ends at the interface, setup in ``func`` at SS and hold in
      - setup, SS
      - hold, FF
    * - ``ruN_axis_tdata`` in
-     - +42.7 ps
-     - +21.4 ps
+     - +91.8 ps
+     - +16.3 ps
    * - ``ruN_axis_tvalid`` in
-     - +46.4 ps
-     - +42.3 ps
+     - +51.1 ps
+     - +29.9 ps
    * - ``ruN_axis_tlast`` in
-     - +25.3 ps (``ru0``)
-     - +45.3 ps
+     - +21.1 ps (``ru0``)
+     - +41.2 ps
    * - ``ruN_axis_tlast`` to ``ruN_axis_tready``
-     - +32.7 ps (``ru2``)
-     - +36.5 ps (``ru3``)
+     - +33.5 ps (``ru0``)
+     - +36.4 ps (``ru3``)
    * - ``du_axis_tready`` in
-     - +7.8 ps
-     - +45.6 ps
+     - +24.8 ps
+     - +20.7 ps
    * - ``du_axis_*`` out
-     - +156.3 ps
-     - +64.1 ps
+     - +139.3 ps
+     - +68.1 ps
    * - ``upb_in_*`` in
-     - +15.3 ps (``upb_in_data[177]``)
-     - +22.6 ps
+     - +25.3 ps (``upb_in_data[88]``)
+     - +22.3 ps
    * - ``upb_out_*`` out
-     - +82.1 ps
-     - +71.2 ps
+     - +99.9 ps
+     - +61.4 ps
    * - ``ahb_*`` in
-     - +185.9 ps
-     - +11.1 ps
+     - +166.4 ps
+     - +11.8 ps
    * - ``ahb_*`` out
-     - +431.0 ps
-     - +60.3 ps
+     - +479.8 ps
+     - +60.8 ps
    * - ``fabric_rst_n`` in
-     - +373.0 ps
-     - +18.7 ps
+     - +315.7 ps
+     - +10.7 ps
    * - ``core_rst_n``, bound
-     - +657.8 ps
+     - +653.1 ps
      - no check
 
 Worst slack of each level by mode and corner (sign-off ``slack``):
@@ -847,10 +927,10 @@ Worst slack of each level by mode and corner (sign-off ``slack``):
 =========  =====  =========  =========  =========  =======  =======  =======
 level      mode   setup SS   setup TT   setup FF   hold SS  hold TT  hold FF
 =========  =====  =========  =========  =========  =======  =======  =======
-top        func   +7.8       +56.9      +70.2      +23.5    +14.4    +9.9
-top        shift  +4,447.4   +4,609.6   +4,688.0   +23.5    +14.4    +9.9
-partition  func   +5.75      +21.5      +30.1      +24.9    +15.0    +8.9
-partition  shift  +4,237.6   +4,310.8   +4,345.0   +24.9    +15.0    +8.9
+top        func   +21.1      +57.6      +70.6      +22.6    +15.5    +10.3
+top        shift  +4,466.6   +4,544.9   +4,583.0   +22.6    +15.5    +10.3
+partition  func   +5.89      +21.6      +30.2      +22.5    +14.7    +8.7
+partition  shift  +4,250.3   +4,309.0   +4,339.2   +22.5    +14.7    +8.7
 =========  =====  =========  =========  =========  =======  =======  =======
 
 All figures are in ps. The top times the partitions through their Liberty
@@ -870,8 +950,8 @@ the channel between ``u_ru0`` and ``u_ru1``, and the second
 each. Both stages have no reset, because the bus has no ready signal and
 must keep its latency through a core reset. Their contents are unknown for
 the first two cycles after power-up. No timing exception is needed for them.
-The input segment keeps +15.3 ps of setup at SS (into
-``u_passthru.first_data[177]``).
+The input segment keeps +25.3 ps of setup at SS (into
+``u_passthru.first_data[88]``).
 
 Ingress tready
 ~~~~~~~~~~~~~~
@@ -883,9 +963,9 @@ outside the block at each end and the 21 ps setup margin, both levels
 together have 714 - 285 - 285 - 21 = 123 ps, of which the partition has 63 ps
 within its own budgets of 315 ps (the constraints chapter, section Partition
 budgets). The RU side must drive ``tlast`` from a register and must not make
-``tlast`` depend on ``tready``. Sign-off measures +32.7 ps of setup on this
-path at the top and +5.75 ps in the partition at SS, and +36.5 ps and
-+19.5 ps of hold at FF.
+``tlast`` depend on ``tready``. Sign-off measures +33.5 ps of setup on this
+path at the top and +5.89 ps in the partition at SS, and +36.4 ps and
++19.4 ps of hold at FF.
 
 Exceptions
 ~~~~~~~~~~
@@ -928,17 +1008,27 @@ the crossings and of the core reset). None is a blanket exception.
 Sign-off and open items
 -----------------------
 
-The partition signs off, with SIGNOFF PASS on 28 checks in
+The partition signs off, with SIGNOFF PASS on 29 checks in
 ``srsf_ru-final``. The top's run ended as follows::
 
-    OPEN  ir           0 of 2 items passed, 1501 s
-    SIGNOFF OPEN srsf_top-final (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+    OPEN  ir           0 of 2 items passed, 1071 s
+    FAIL  record       14 of 18 items passed, 0 s
+    SIGNOFF FAIL srsf_top-final (not signed off): 28 passed; failed: record; open: ir; not applicable: frozen, antenna, rebuilt, faults
 
-Every other check of the top passed, and its ``levels`` check read the
-partition's report as PASS. The second slew repair of the ECO stage swapped
-the hold buffers ``hold28374`` and ``hold28378``, which drive write data of
-``u_egress.g_macro[0]`` and ``[2]``, to ``BUFx2_ASAP7_75t_SL``, and the
-ECO's report ends with setup +5.0 ps, hold +10.0 ps and no slew violation.
+The ``record`` check holds the run's figures to those recorded for
+``srsf_top-final`` in ``runs/signoff.csv``, which at 7575032 were still the
+figures of 1.1. Four of them lie outside their tolerance: the cell area
+(9,871.4 against 10,764 um2), the logic power (26.52 against 30.74 mW), the
+cells at synthesis (43,760 against 45,268) and the routed wire (829,506
+against 1,036,159 um). The check fails on the record and not on the layout.
+The 1.2 figures were recorded after the run from the same databases, and a
+run of ``size``, ``placement``, ``routing``, ``power`` and ``record`` then
+passed ``record`` (run record 024). A whole run of the top against the new
+record was not made. Every other check of
+the top passed, and its ``levels`` check read the partition's report as
+PASS. The top's ECO stage repaired in one round, from setup +11.2 ps and
+hold -4.7 ps after routing, and its report ends with setup +23.0 ps, hold
++10.6 ps and no slew violation.
 
 .. list-table::
    :header-rows: 1
@@ -947,10 +1037,10 @@ ECO's report ends with setup +5.0 ps, hold +10.0 ps and no slew violation.
      - figure
      - limit
    * - electrical, slew
-     - 0 pins over, worst 283.4 ps at ``hold19993/A`` at SS
+     - 0 pins over, worst 292.3 ps at ``load_slew19685/A`` at SS
      - 320 ps
    * - electrical, capacitance
-     - 0 pins over, worst 14.04 fF at ``u_energy_sum._1968_/Y`` at FF
+     - 0 pins over, worst 6.62 fF at ``remap16403/Y`` at FF
      - 23.04 fF
    * - drc
      - 0 violations of the deck's 258 rules on 266 of the die's 1,326 windows
@@ -971,7 +1061,7 @@ ECO's report ends with setup +5.0 ps, hold +10.0 ps and no slew violation.
      - 127,217 um2
      - at most 127,300 um2
    * - goal ``logic_power_mw``
-     - 30.74 mW
+     - 26.52 mW
      - at most 31.1 mW
    * - goal ``bench_symbol_cycles``
      - 6,528
@@ -980,8 +1070,8 @@ ECO's report ends with setup +5.0 ps, hold +10.0 ps and no slew violation.
      - 6,633
      - at most 7,000
 
-The block is not signed off while the row below stands in
-``signoff/pending``.
+Apart from the record, the block is not signed off while the row below
+stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -990,13 +1080,13 @@ The block is not signed off while the row below stands in
      - figure
      - effect on integration
    * - top static IR drop (``srsf_top-final:ir``, a ``tool:`` row)
-     - 3.15% on VDD and 3.44% on VSS against the top's 2.0%, with each partition's 72.58 mW drawn at one node at its centre
-     - none expected. The own check, which draws each partition through its 1,820 via stacks of each rail, reads the top's own cells at 1.94% and 1.76%, and the bump array above is the one to provide.
+     - 3.17% on VDD and 3.47% on VSS against the top's 2.0%, with each partition's 73.22 mW drawn at one node at its centre
+     - none expected. The own check, which draws each partition through its 1,820 via stacks of each rail, reads the top's own cells at 1.42% and 1.53%, and the bump array above is the one to provide.
 
 Sign-off leaves some ground unchecked, and these limits hold for both runs.
 DRC ran its deck on a sample of windows (266 of the top's 1,326 and 48 of
 the partition's 240) and does not judge the markers of rules that stock
-blocks also break (229,967 in 13 rules at the top and 26,799 in 9 rules in
+blocks also break (224,183 in 12 rules at the top and 26,212 in 9 rules in
 the partition). ASAP7 has no LVS deck, so the GDS's metal and vias were
 traced to the cells' pins without device extraction, and the top traces the
 partitions to their pins only. Equivalence compares the functional outputs
@@ -1015,10 +1105,10 @@ The project's own checks on the same build all pass.
    * - reset X-check, RTL and final netlists
      - control outputs known after a reset of 16 cycles at both levels
    * - flat timing of both levels, router's timer
-     - worst setup +4.2 ps (``func`` SS), worst hold +9.5 ps (``func`` FF)
-   * - port-register skew at ``func`` SS
-     - partition 10.8 ps and top 23.4 ps from the mean, against 35.7 ps
+     - worst setup +13.9 ps (``func`` SS), worst hold +8.8 ps (``func`` FF)
+   * - port-register skew, ``func`` at SS and FF
+     - partition 18.3 ps (SS) and top 14.1 ps (FF) from the mean, against 35.7 ps
    * - equivalence of the final netlists to the RTL
-     - pass, the partition in 50 s and the top in 33 s. The clock-gate copies (98 in the partition, 363 at the top) were first merged into their originals, 23 of the top's once their enables, which repair had rebuilt, were shown equal over their cones.
+     - pass, the partition in 53 s and the top in 37 s. The clock-gate copies (108 in the partition, 319 at the top) were first merged into their originals.
    * - IR drop of the top's own cells, partitions drawn through their via stacks
-     - 1.94% on VDD and 1.76% on VSS, against 2.0%
+     - 1.42% on VDD and 1.53% on VSS, against 2.0%

@@ -105,9 +105,10 @@ had spilled into the south strip, and that centre lay in the channel. A copy
 now starts at the register nearest that centre. The release build of 1.2
 (run record 024) has no copy in a channel, but one original gate,
 ``u_regs.g_bank[1].g_threshold[17].u_gate.u_icg``, stands at (122.688,
-93.690) um in the first channel, where legalization put it next to that
-word's registers in the south strip (18 threshold cells stand in the strips
-in that layout). It is the one cell of the four units in a channel, and
+93.690) um in the first channel. Of the four registers that it clocks, one
+stands in the band, one in the south strip and two in the west strip (18
+threshold cells stand in the strips in that layout), and legalization put
+the gate between them. It is the one cell of the four units in a channel, and
 the bar of none misses by it.
 
 The split buffer (A) kept the egress scheduler under the DU pins, but every

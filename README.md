@@ -100,10 +100,11 @@ Open:
   part.
 - One cell of the threshold registers stands in a channel: the clock gate
   of threshold word 17 of bank 1 (`u_regs.g_bank[1].g_threshold[17].u_gate.u_icg`)
-  at (122.688, 93.690) um in the first channel, where legalization put it
-  next to that word's registers, which spilled into the south strip (18
-  threshold cells stand in the strips). Three macro placements were tried
-  (runs/023), and this is the best of them.
+  at (122.688, 93.690) um in the first channel. Of the four registers that
+  it clocks, one stands in the band, one in the south strip and two in the
+  west strip (18 threshold cells stand in the strips), and legalization put
+  the gate between them. Three macro placements were tried (runs/023), and
+  this is the best of them.
 - Mutant survivors argued equivalent, with no test that can kill them: in
   the partition the reset of `u_read_path.t_valid` and of `addr_read`, the
   `in_reset` of lane 4's clock gate and of a lane's square gate (runs/020);
