@@ -82,12 +82,13 @@ Closed in 1.2:
 
 Open:
 
-- The top's whole run and its release run failed `record`, because the band
-  floorplan moved its main figures by more than 2% from the 1.1 record
+- The top's whole run failed `record`, because the band floorplan moved its
+  main figures by more than 2% from the 1.1 record
   (cell area 9,871 against 10,764 um2, logic power 26.52 against 30.74 mW,
   synthesis cells 43,760 against 45,268, wire 829,506 against 1,036,200 um).
-  The 1.2 figures were recorded after the release runs, from the same
-  databases (runs/024).
+  The 1.2 figures were recorded after that run, from the same databases,
+  and a run of the checks that give them passed `record`; a whole run of
+  the top against the new record was not made (runs/024).
 - Top static IR drop in sign-off (`tool:` row in signoff/pending). The
   sign-off solver gives each partition's supply pin one node at the average
   place of its 52 M5 straps and joins it without resistance to each strap's
@@ -118,7 +119,7 @@ Open:
 |---|---|---|---|---|
 | 1.0 | d442a25 | runs/017, `make signoff` from a clean clone, then `signoff run --release` at each level | `srsf_ru` SIGNOFF PASS (whole run and release run); `srsf_top` SIGNOFF OPEN in its whole run, SIGNOFF FAIL in its release run, on `ir` alone | equal, byte for byte, to the build of 8efc604 (runs/016) |
 | 1.1 | f434ff7 | runs/022, `make signoff` from a clean clone, then `signoff run --release` at each level | `srsf_ru` SIGNOFF PASS (whole run and release run); `srsf_top` SIGNOFF OPEN in its whole run, SIGNOFF FAIL in its release run, on `ir` alone | equal, byte for byte, to the working build once its ECO had the slew repair of f434ff7 (runs/022) |
-| 1.2 | 7575032 | runs/024, `make signoff` from a clean clone beside the locked limits, then `signoff run --release` at each level | `srsf_ru` SIGNOFF PASS (whole run and release run); `srsf_top` SIGNOFF FAIL in its whole run and its release run, on `record` (figures moved by the new floorplan, recorded after the runs), with `ir` open on its `tool:` row | the release clone's own build |
+| 1.2 | 7575032 | runs/024, `make signoff` from a clean clone beside the locked limits, then `signoff run --release` at each level | `srsf_ru` SIGNOFF PASS (whole run and release run); `srsf_top` SIGNOFF FAIL in its whole run on `record` (figures moved by the new floorplan, recorded after the run), with `ir` open on its `tool:` row; SIGNOFF FAIL in its release run on `ir` alone, its `record` read after the recording | the release clone's own build |
 
 No release signs off the top. Its lasting miss is the sign-off command's
 model of a hardened partition's current, not a drop that the own check
