@@ -1024,7 +1024,9 @@ against 1,036,159 um). The check fails on the record and not on the layout.
 The 1.2 figures were recorded after the run from the same databases, and a
 run of ``size``, ``placement``, ``routing``, ``power`` and ``record`` then
 passed ``record`` (run record 024). A whole run of the top against the new
-record was not made. Every other check of
+record was not made. The top's release run read the file at its ``record``
+step after the recording and failed on ``ir`` alone, as in 1.1. Every other
+check of
 the top passed, and its ``levels`` check read the partition's report as
 PASS. The top's ECO stage repaired in one round, from setup +11.2 ps and
 hold -4.7 ps after routing, and its report ends with setup +23.0 ps, hold
