@@ -51,10 +51,10 @@ SYNTH_ENV = SYNTH_THREADS=$(THREADS) \
   SYNTH_SDC_DIR=/opt/signoff
 
 FLOORPLAN_SCRIPTS := flow/scripts/wire_rc.tcl flow/scripts/scan_swap.tcl
-PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/vt_cap.tcl tools/repair_settings.tcl \
+PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/spare_cells.tcl flow/scripts/ru_global_place.tcl flow/spare_mix.csv flow/scripts/place_repair.tcl flow/scripts/vt_cap.tcl tools/repair_settings.tcl \
   flow/scripts/partition_feeds.py \
   flow/scripts/export.tcl flow/scripts/report_timing.tcl flow/scripts/picture.tcl
-CTS_SCRIPTS := flow/scripts/pre_cts.tcl flow/scripts/gate_clones.tcl flow/scripts/memory_clocks.tcl flow/scripts/fence_clock_buffers.tcl flow/scripts/post_cts.tcl flow/scripts/vt_cap.tcl \
+CTS_SCRIPTS := flow/scripts/pre_cts.tcl flow/scripts/gate_clones.tcl flow/scripts/memory_clocks.tcl flow/scripts/fence_clock_buffers.tcl flow/scripts/post_cts.tcl flow/scripts/vt_cap.tcl flow/scripts/spare_cells.tcl \
   flow/scripts/corners.tcl flow/scripts/partition_clocks.tcl
 GRT_SCRIPTS := flow/scripts/pre_grt.tcl flow/scripts/post_grt.tcl flow/scripts/vt_cap.tcl
 ROUTE_SCRIPTS := flow/scripts/check_route.py flow/scripts/export.tcl flow/scripts/report_routed.tcl
@@ -94,6 +94,8 @@ RU_TOP_SUPPLY_LAYER := M5
 # four withdrawn fakeram_256x128 of 16.72 x 84.0 um
 RU_OLD_MACRO_AREA := 5618
 RU_CHECK_ARGS = --counts $(RU_BUILD)/synth/counts.txt --old-macro-area $(RU_OLD_MACRO_AREA)
+RU_SPARE_REGIONS := core
+RU_SPARE_DISTANCE := 25
 
 # top, with the finished partition's views
 TOP := srsf_top
@@ -115,6 +117,8 @@ TOP_TOP_LAYER := M7
 TOP_TOP_SUPPLY_LAYER := M9
 TOP_OLD_MACRO_AREA := 0
 TOP_CHECK_ARGS :=
+TOP_SPARE_REGIONS := band south west east channel
+TOP_SPARE_DISTANCE := 40
 # feed points of the partition's own IR-drop run, where the mesh lands on it
 TOP_AFTER_PLACE = $(PYTHON) flow/scripts/partition_feeds.py --top-def $(TOP_BUILD)/placed.def \
   --partition-def $(RU_BUILD)/final.def --instance u_ru0 > $(TOP_BUILD)/reports/partition_feeds.toml && \
@@ -237,10 +241,16 @@ do-gds-$(2):
 	$$(PYTHON) scripts/check_vt.py $$($(1)_BUILD)/final.def
 	$$(PYTHON) scripts/pin_file.py check --def $$($(1)_BUILD)/final.def --pins flow/$$($(1))/pins.csv
 
-.PHONY: check-floorplan-$(2) check-vt-$(2) check-pins-$(2) band-units
+.PHONY: check-floorplan-$(2) check-vt-$(2) check-pins-$(2) check-spares-$(2) band-units
 # every pin of the final layout where the level's pin file puts it
 check-pins-$(2):
 	$$(PYTHON) scripts/pin_file.py check --def $$($(1)_BUILD)/final.def --pins flow/$$($(1))/pins.csv
+
+# a full spare cluster in each region, every spare input tied and every output open
+check-spares-$(2):
+	$$(PYTHON) scripts/spare_report.py --def $$($(1)_BUILD)/final.def --mix flow/spare_mix.csv \
+	  $$(foreach f,$$(CELL_LEFS) $$(MACRO_LEF) $$(filter %/$$(RU).lef,$$($(1)_LEFS)),--lef $$(f)) \
+	  --regions "$$($(1)_SPARE_REGIONS)" --max-distance $$($(1)_SPARE_DISTANCE) --out $$($(1)_BUILD)/reports/spares.txt
 
 check-floorplan-$(2):
 	$$(PYTHON) scripts/check_floorplan.py --level $$($(1)) --def $$($(1)_BUILD)/placed.def \
@@ -347,6 +357,11 @@ check-fail:
 	  $(foreach f,$(CELL_LEFS),--lef $(f)) --forbid "$(BAND_UNITS_KEPT)",FAIL. sorter. 1 cells in the channels,band_units)
 	@$(call expect_fail,$(PYTHON) scripts/pin_file.py check --def $(FAIL_CASES)/pins_moved.def \
 	  --pins $(FAIL_CASES)/pins.csv,FAIL. 1 of 3 pins differ,pin_file)
+	@$(PYTHON) scripts/spare_report.py --def $(FAIL_CASES)/spares_good.def --lef $(FAIL_CASES)/band_case.lef \
+	  $(foreach f,$(CELL_LEFS),--lef $(f)) --mix flow/spare_mix.csv --regions "band channel" | grep -q '^PASS:' \
+	  || { echo "check-fail: spare_report did not pass its good case"; exit 1; }
+	@$(call expect_fail,$(PYTHON) scripts/spare_report.py --def $(FAIL_CASES)/spares_bad.def --lef $(FAIL_CASES)/band_case.lef \
+	  $(foreach f,$(CELL_LEFS),--lef $(f)) --mix flow/spare_mix.csv --regions "band channel",FAIL. 4 problems,spare_report)
 	@echo "check-fail: every check failed on its bad input, as expected"
 include scripts.mk
 include ci.mk

@@ -45,6 +45,8 @@ proc register_arrivals { {kind midway} } {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if { $early eq "" || $late eq "" } { continue }
+    # spare flops take no clock, and their arrivals are infinite
+    if { ![string is double -strict $late] || abs($late) > 1e6 || abs($early) > 1e6 } { continue }
     lappend times [expr {$kind eq "late" ? $late : ($early + $late) / 2.0}]
   }
   return $times

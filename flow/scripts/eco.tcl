@@ -135,7 +135,7 @@ if { $round == 0 } {
   utl::info FLW 972 "no timing violation, the routed database is kept"
 }
 if { $slews > 0 } {
-  utl::error FLW 975 "$slews slew violations left after the ECO"
+  utl::error FLW 977 "$slews slew violations left after the ECO"
 }
 
 report_stage

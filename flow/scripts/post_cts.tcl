@@ -4,6 +4,9 @@ fence_clock_buffers
 source $::env(PROJECT_DIR)/flow/scripts/memory_clocks.tcl
 attach_memory_clocks
 
+source $::env(PROJECT_DIR)/flow/scripts/spare_cells.tcl
+hold_spare_flops
+
 # port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

@@ -1,3 +1,8 @@
 set ::channel_blockage open
 source $::env(PROJECT_DIR)/flow/scripts/top_channels.tcl
+
+# The channels' spares below the bus rows come once the channels are open,
+# since legalization takes no fixed cell under a hard blockage.
+source $::env(PROJECT_DIR)/flow/scripts/spare_cells.tcl
+insert_spare_cells $::env(SPARE_CHANNEL_REGIONS)
 source $::env(PROJECT_DIR)/flow/scripts/place_repair.tcl

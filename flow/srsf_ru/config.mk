@@ -44,8 +44,17 @@ export IO_PLACER_V = M5
 # placement
 export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/ru_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
 export MAX_WIRE_LENGTH = 150
+
+# spare clusters: name, box in um, columns and rows; points on the banks are
+# skipped, which leaves four columns between them and a cluster at each
+# corner above and below them
+export SPARE_MIX = $(PROJECT_DIR)/flow/spare_mix.csv
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+export SPARE_HALO = $(MACRO_PLACE_HALO)
+export SPARE_REGIONS = {core 1.08 1.08 112.806 190.08 6 12}
 export PORT_BUFFER_INPUTS = ru_axis_tlast
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export SLVT_SHARE = 0.24

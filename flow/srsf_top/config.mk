@@ -65,8 +65,25 @@ export IO_PLACER_V = M7
 export PLACE_DENSITY = 0.68
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/tools/passthru_routing.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_global_place.tcl
+# the band's units, whose cells global placement may leave over a partition
+export TOP_BAND_UNITS = ^(u_sorter|u_energy_sum|u_regs|u_corr_seq|u_bseq_table|u_egress)\.
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_channels_open.tcl
 export MAX_WIRE_LENGTH = 150
+
+# spare clusters: name, box in um, columns, rows and the fence that they
+# join; points on macros, their halos and other fences are skipped. The
+# band's grid misses two of the macro groups' pin channels, which get
+# columns of their own. The channels get theirs below the bus rows, and each
+# pass-through stage one in its fence.
+export SPARE_MIX = $(PROJECT_DIR)/flow/spare_mix.csv
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+export SPARE_HALO = $(MACRO_PLACE_HALO)
+export SPARE_REGIONS = {band 1.08 197.64 503.334 251.127 21 4} {band 17.80 207.36 37.80 249.36 1 3} \
+  {band 466.574 207.36 486.574 249.36 1 3} \
+  {south 1.08 1.08 503.334 6.48 13 1} {west 1.08 6.48 6.48 197.64 1 5} {east 497.934 6.48 503.334 197.64 1 5} \
+  {channel 120.366 150.12 132.336 195.48 1 1 passthru_stage1} {channel 372.078 150.12 384.048 195.48 1 1 passthru_stage2}
+export SPARE_CHANNEL_REGIONS = {channel 120.366 6.48 132.336 150.12 1 4} {channel 246.222 6.48 258.192 150.12 1 4} \
+  {channel 372.078 6.48 384.048 150.12 1 4}
 export SLVT_SHARE = 0.24
 # ps of setup slack that a cell swapped back to LVT must keep
 export SLVT_SWAP_MARGIN = 15
