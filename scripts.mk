@@ -229,6 +229,9 @@ own-fail:
 	@$(call own_expect_fail,$(PYTHON) scripts/scan_shift.py --netlist $(OWN_CASES)/scan_bad.v --top own_scan_bad \
 	  --config $(OWN_CASES)/scan.mk $(foreach file,$(SIM_MODELS),--model $(file)) --clock clk \
 	  --sim '$(OWN_SIM)' --out $(OWN)/cases/scan,FAIL. the simulation failed,scan_shift)
+	@$(call own_expect_fail,$(PYTHON) scripts/scan_shift.py --netlist $(OWN_CASES)/scan_spare_bad.v --top own_scan_spare_bad \
+	  --config $(OWN_CASES)/scan.mk $(foreach file,$(SIM_MODELS),--model $(file)) --clock clk \
+	  --sim '$(OWN_SIM)' --out $(OWN)/cases/scan_spare,FAIL. 1 flop named spare_. is not wired as a spare,scan_shift on its spare case)
 	@$(call own_expect_fail,$(PYTHON) scripts/reset_xcheck.py --top own_xcheck_bad --header $(OWN_CASES)/xcheck_bad.sv \
 	  --source $(OWN_CASES)/xcheck_bad.sv --clock clk=1 --reset rst_n --sim '$(OWN_SIM)' \
 	  --out $(OWN)/cases/xcheck,out_valid unknown at,reset_xcheck)

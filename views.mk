@@ -61,6 +61,7 @@ check-views:
 	$(VIEWS_PYTHON) scripts/check_withdrawn.py $(VIEWS_OUT)
 	$(PYTHON) scripts/pin_file.py check --def $(VIEWS_FINAL_RU).def --pins flow/$(RU)/pins.csv
 	$(PYTHON) scripts/pin_file.py check --def $(VIEWS_FINAL_TOP).def --pins flow/$(TOP)/pins.csv
+	$(MAKE) --no-print-directory check-spares-ru check-spares-top RU_BUILD=$(dir $(VIEWS_FINAL_RU)) TOP_BUILD=$(dir $(VIEWS_FINAL_TOP))
 	$(PYTHON) scripts/check_views.py --top $(RU) --def $(VIEWS_FINAL_RU).def --netlist $(VIEWS_FINAL_RU).v \
 	  --lef $(RU_ABSTRACT)/$(RU).lef --lef $(VIEWS_OUT)/$(RU)/$(RU).lef \
 	  $(foreach corner,slow typical fast,--lib $(RU_ABSTRACT)/$(RU)_$(corner).lib) \

@@ -12,6 +12,9 @@ PATTERN = "10111" + "0011" * 5
 TRANSPARENT = re.compile(r"^(BUF|HB|INV|CKINV)\w*_ASAP7_75t_")
 INVERTING = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7_75t_")
+TIE = re.compile(r"^TIE(HI|LO)\w*_ASAP7_75t_")
+SPARE_INPUTS = ("CLK", "D", "SE", "SI")
+SPARE_REASON = "spare flop: clock, data and scan inputs tied, output open; joins no chain until a metal change wires it in"
 
 
 class ChainError(Exception):
@@ -89,6 +92,21 @@ class Tracer:
             if not self.pins[name][1].get("QN"):
                 raise ChainError(f"{name} on the chain from {start} has no QN net")
             net = self.pins[name][1]["QN"][0]
+
+
+def spare_wiring(pins, tied):
+    # what keeps a flop named spare_* from being a spare, or nothing
+    faults = []
+    for pin in SPARE_INPUTS:
+        bits = pins.get(pin, [])
+        if not bits:
+            faults.append(f"{pin} unconnected")
+        elif any("'" not in bit and bit not in tied for bit in bits):
+            faults.append(f"{pin} on {bits[0]}, which no tie cell drives")
+    for pin, bits in sorted(pins.items()):
+        if pin not in SPARE_INPUTS and bits:
+            faults.append(f"{pin} drives {bits[0]}")
+    return faults
 
 
 def testbench(module, clocks, lengths, flips, width):
@@ -202,13 +220,39 @@ def run(args):
         if beyond or far_end != f"scan_out[{bit}]":
             raise ChainError(f"{instance} takes scan_in[{bit}], and its scan_out goes to {far_end}, not to scan_out[{bit}]")
         passed += 1
-    flop_count = sum(1 for cell, _, _ in module.instances if SCAN_FLOP.match(cell))
-    if len(on_chain) != flop_count:
-        raise ChainError(f"{flop_count - len(on_chain)} of {flop_count} scan flops are on no chain")
+    # flops outside the chains: spares by name and wiring, any other fails
+    tied = {bit for cell, _, pins in module.instances if TIE.match(cell)
+            for pin in ("H", "L") for bit in pins.get(pin, [])}
+    flops = [(name, pins) for cell, name, pins in module.instances if SCAN_FLOP.match(cell)]
+    spares = []
+    wired = []
+    stray = []
+    for name, pins in flops:
+        if name.startswith("spare_"):
+            faults = spare_wiring(pins, tied)
+            if name in on_chain:
+                faults.insert(0, "on a chain")
+            if faults:
+                wired.append(f"{name} {'; '.join(faults)}")
+            else:
+                spares.append(name)
+        elif name not in on_chain:
+            stray.append(name)
+    if wired:
+        plural = "flops named spare_* are" if len(wired) > 1 else "flop named spare_* is"
+        raise ChainError(f"{len(wired)} {plural} not wired as a spare, {wired[0]}",
+                         "".join(line + "\n" for line in wired))
+    if stray:
+        raise ChainError(f"{len(stray)} of {len(flops) - len(spares)} scan flops are on no chain, "
+                         f"{', '.join(stray[:4])}{' and more' if len(stray) > 4 else ''}")
 
     # simulation of the own chains
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
+    outside = [f"{name}: outside the chains, {SPARE_REASON}" for name in spares]
+    (out / "outside_chains.txt").write_text("".join(line + "\n" for line in outside))
+    for line in outside:
+        print(line)
     text, renamed = map_cells(Path(args.netlist).read_text(), models)
     (out / "netlist.v").write_text(text)
     (out / "scan_shift_tb.sv").write_text(testbench(module, [c for c in args.clock if c in module.widths],
@@ -229,6 +273,8 @@ def run(args):
         raise ChainError(f"the simulation failed with exit {status}{where}, see {log}", tail)
     own = [length for length in lengths if length]
     note = f", {passed} partition chains port to port" if passed else ""
+    if spares:
+        note += f", {len(spares)} spare flops outside the chains"
     return (f"PASS, {count} chains of {min(own)} to {max(own)} flops ({sum(own)} in all){note}, "
             f"{len(PATTERN)} bits shifted through each, {renamed} LVT or SLVT cell types on RVT models")
 
