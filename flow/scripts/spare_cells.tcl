@@ -132,8 +132,12 @@ proc spare_fit { rows fixed keepouts lines cx cy rx0 rx1 } {
     if { $row eq "" } { return {} }
     set box [$row getBBox]
     set width [spare_line_width $line]
-    set x [spare_free_x $row [spare_row_fixed $fixed $row] [expr {$cx - $width / 2}] $width $rx0 $rx1]
-    if { $x < 0 || [spare_overlaps $keepouts $x [$box yMin] [expr {$x + $width}] [$box yMax]] } {
+    set taken [concat [spare_row_fixed $fixed $row] [spare_row_fixed $keepouts $row]]
+    set reach [ord::microns_to_dbu 10]
+    set lo [expr {max($rx0, $cx - $width / 2 - $reach)}]
+    set hi [expr {min($rx1, $cx + $width / 2 + $reach)}]
+    set x [spare_free_x $row $taken [expr {$cx - $width / 2}] $width $lo $hi]
+    if { $x < 0 } {
       return {}
     }
     lappend fits [list $row $x $line]
@@ -192,17 +196,19 @@ proc insert_spare_cells { regions } {
           }
         }
 
+        if { [spare_overlaps $keepouts $cx $cy [expr {$cx + 1}] [expr {$cy + 1}]] } {
+          incr skipped
+          continue
+        }
+
         # gates in one row and flops in the next, or the gates in two rows
-        # where the region is narrow (the strips)
+        # where the region is narrow (the strips); a line may move up to
+        # 10 um off its point for taps, fences and halos
         set half [expr {([llength $gates] + 1) / 2}]
         set fits [spare_fit $rows $fixed $keepouts [list $gates $flops] $cx $cy $box_x0 $box_x1]
         if { ![llength $fits] } {
           set fits [spare_fit $rows $fixed $keepouts [list [lrange $gates 0 [expr {$half - 1}]] [lrange $gates $half end] $flops] \
             $cx $cy $box_x0 $box_x1]
-        }
-        if { ![llength $fits] && [spare_overlaps $keepouts $cx $cy [expr {$cx + 1}] [expr {$cy + 1}]] } {
-          incr skipped
-          continue
         }
         if { ![llength $fits] } {
           utl::warn FLW 988 "no room for spare cluster $prefix at ([ord::dbu_to_microns $cx], [ord::dbu_to_microns $cy])"
@@ -211,6 +217,8 @@ proc insert_spare_cells { regions } {
         foreach fit $fits {
           lassign $fit row x line
           place_spare_row $block $row $x $line
+          set box [$row getBBox]
+          lappend fixed [list $x [$box yMin] [expr {$x + [spare_line_width $line]}] [$box yMax]]
         }
 
         # every input on the tie net, outputs open

@@ -8,7 +8,7 @@ proc cap_slvt { limit margin } {
     set master [get_property $inst ref_name]
     if { [regexp {^(TAPCELL|FILLER|DECAP|fakeram|srsf_)} $master] } { continue }
     incr cells
-    if { [string match *_ASAP7_75t_SL $master] } { lappend fast $inst }
+    if { [string match *_ASAP7_75t_SL $master] && ![drives_clock $inst] } { lappend fast $inst }
   }
   set excess [expr {[llength $fast] - int(floor($limit * $cells))}]
   utl::info FLW 940 "SLVT [llength $fast] of $cells cells, [expr {max($excess, 0)}] over the share of $limit"
@@ -30,6 +30,18 @@ proc cap_slvt { limit margin } {
     incr swapped
   }
   utl::info FLW 941 "$swapped SLVT cells back to LVT, [expr {$excess - $swapped}] still over the share"
+}
+
+# The tree is built of SLVT buffers (CTS_BUFFERS). Swapped back to LVT they
+# had raised the partition's clock skew from 18 to 27 ps in 1.2, and clock
+# gates' outputs are never swapped either, so the cap leaves the clock
+# network alone.
+proc drives_clock { inst } {
+  foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm getIoType] eq "OUTPUT" && $net ne "NULL" && [$net getSigType] eq "CLOCK" } { return 1 }
+  }
+  return 0
 }
 
 proc worst_output_slack { inst } {
