@@ -58,7 +58,7 @@ CTS_SCRIPTS := flow/scripts/pre_cts.tcl flow/scripts/gate_clones.tcl flow/script
   flow/scripts/corners.tcl flow/scripts/partition_clocks.tcl
 GRT_SCRIPTS := flow/scripts/pre_grt.tcl flow/scripts/post_grt.tcl flow/scripts/vt_cap.tcl
 ROUTE_SCRIPTS := flow/scripts/check_route.py flow/scripts/export.tcl flow/scripts/report_routed.tcl
-ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/vt_cap.tcl flow/scripts/corners.tcl
+ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/passthru_bus.tcl flow/scripts/vt_cap.tcl flow/scripts/corners.tcl
 GDS_SCRIPTS := flow/scripts/export.tcl flow/scripts/report_routed.tcl flow/scripts/corners.tcl flow/scripts/picture.tcl
 
 # settings that each stage reads; floorplan and placement take the rest
@@ -109,7 +109,7 @@ TOP_SYNTH_LIBS = $(SLOW_LIBS) $(MACRO_LIB) $(RU_ABSTRACT)/$(RU)_slow.lib
 TOP_LEFS = $(TECH_LEFS) $(MACRO_LEF) $(RU_ABSTRACT)/$(RU).lef
 TOP_ORFS_ARGS = TOP_SDC=$(TOP_SDC) RU_ABSTRACT=$(RU_ABSTRACT) RU_BUILD=$(RU_BUILD)
 TOP_FLOORPLAN_SCRIPTS := flow/scripts/top_macros.tcl flow/scripts/fixed_pins.tcl flow/srsf_top/pins.csv flow/scripts/top_channels.tcl flow/scripts/top_pdn.tcl
-TOP_PLACE_SCRIPTS := tools/passthru_routing.tcl flow/scripts/bump_feeds.py flow/scripts/top_channels.tcl flow/scripts/top_global_place.tcl flow/scripts/top_channels_open.tcl
+TOP_PLACE_SCRIPTS := flow/scripts/passthru_bus.tcl tools/passthru_routing.tcl flow/scripts/bump_feeds.py flow/scripts/top_channels.tcl flow/scripts/top_global_place.tcl flow/scripts/top_channels_open.tcl
 TOP_INPUTS = $(RU_BUILD)/stamps/views.sha
 TOP_DEPENDS := views-ru
 TOP_GDS_INPUTS = $(RU_STAMPS)/gds.sha

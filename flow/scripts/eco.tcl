@@ -1,35 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_DIR)/flow/scripts/corners.tcl
+source $::env(PROJECT_DIR)/flow/scripts/passthru_bus.tcl
 load_stage 5_3_fillcell.odb
-
-# nets from a pass-through register through repeaters to the next register
-proc passthru_bus_nets { } {
-  if { ![info exists ::env(TOP_PASSTHRU)] } { return {} }
-  set found [dict create]
-  set queue {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { ![string match "$::env(TOP_PASSTHRU).*" [$inst getName]] } { continue }
-    set iterm [$inst findITerm QN]
-    if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } { lappend queue [$iterm getNet] }
-  }
-  while { [llength $queue] } {
-    set queue [lassign $queue net]
-    if { [dict exists $found [$net getName]] } { continue }
-    dict set found [$net getName] $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { ![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } { continue }
-      set output [$inst findITerm Y]
-      if { $output ne "NULL" && [$output getNet] ne "NULL" } { lappend queue [$output getNet] }
-    }
-  }
-  set nets {}
-  foreach net [dict values $found] {
-    lappend nets [sta::find_net [$net getName]]
-  }
-  utl::info FLW 973 "[llength $nets] nets of the pass-through bus kept out of the slew repair"
-  return $nets
-}
 
 # Repair put single-size repeaters on the long wires of the bus over the
 # partitions, and sign-off found slow edges behind them. Each repeater that
@@ -88,6 +60,7 @@ utl::info FLW 970 "routed: setup [format %.1f $setup], hold [format %.1f $hold],
 # which moves their neighbours' wires too, so a round can leave new misses
 # of a few ps. Rounds go on while a miss is left, up to ECO_ROUNDS.
 set bus [passthru_bus_nets]
+utl::info FLW 973 "[llength $bus] nets of the pass-through bus kept out of the slew repair, [llength [long_bus_nets $bus]] of them longer than the split span"
 set round 0
 set rounds $::env(ECO_ROUNDS)
 while { ($setup < 0 || $hold < 0 || $slews > 0) && $round < $rounds } {

@@ -36,6 +36,10 @@ export TOP_STAGE_PATTERN = ^(to_|ru_(ready|ready_bank|ready_tag|fill_valid|fill_
 export TOP_STAGE_SPAN = 20 64
 export TOP_STAGE_HEIGHT = 8.64
 export TOP_PASSTHRU = u_passthru
+# bus nets longer than this get a repeater halfway after placement; sign-off
+# read 349 ps of slew at the end of a 245 um one that the flow read at 12 ps
+export PASSTHRU_MAX_SPAN = 200
+export PASSTHRU_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
 # rows of the pass-through fences in the channels, um: the bus pins stand at
 # y = 160.7 to 193.6 um on the west and east edges
 export TOP_PASSTHRU_ROWS = 150.12 195.48
