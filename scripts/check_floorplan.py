@@ -283,10 +283,25 @@ class Checker:
                         driver.setdefault(net, ("PIN", pin))
                 elif pin in ("QN", "Y", "Q", "GCLK", "L", "H"):
                     driver[net] = (inst, pin)
-        flops = sorted(name for name, (master, place) in components.items() if master.startswith("SDFH"))
+        # a spare flop has every input on a tie cell and its output open, and
+        # joins no chain until a metal change wires it in
+        def is_spare(name):
+            pins = pins_of.get(name, {})
+            if not name.startswith("spare_") or "QN" in pins:
+                return False
+            for pin in ("CLK", "D", "SE", "SI"):
+                source = driver.get(pins.get(pin))
+                if not source or source[0] == "PIN" or not components[source[0]][0].startswith("TIE"):
+                    return False
+            return True
+
+        scan = sorted(name for name, (master, place) in components.items() if master.startswith("SDFH"))
+        spares = [name for name in scan if is_spare(name)]
+        flops = [name for name in scan if name not in set(spares)]
         plain = sorted(name for name, (master, place) in components.items() if re.match(r"^(DFF|DHL|DLL)", master))
         self.result("scan flops", not plain and bool(flops),
-                    f"{len(flops)} scan flops, {len(plain)} plain flops" + (f", such as {plain[0]}" if plain else ""))
+                    f"{len(flops)} scan flops, {len(spares)} spare flops outside the chains, {len(plain)} plain flops" +
+                    (f", such as {plain[0]}" if plain else ""))
 
         def source_of(net):
             for step in range(64):
