@@ -67,10 +67,12 @@ A level is named ``ru`` or ``top`` in a target.
      - compares the level's final DEF with its pin file (``flow/LEVEL/pins.csv``) and fails on any pin that moved
    * - ``band-units``
      - the band's units by cell area and by region in the top's final DEF (``BAND_UNITS_DEF``), failing on a sorter, energy-sum, threshold or sequencer cell or an overflowing gcell edge of the final global route in a channel
+   * - ``check-spares-LEVEL``
+     - the level's spare cells by region and kind in its final DEF, with the farthest standard cell from a full cluster, failing on a region without a full cluster, a spare with a connected output or an untied input, a spare flop on a clock net or in a chain, or a cell farther than the level's bar (25 um partition, 40 um top)
    * - ``congestion-map``
      - estimated routing demand and cell density of the placed top, as pictures (``CONGESTION_DEF``, ``CONGESTION_OUT``)
    * - ``check-fail``
-     - runs the withdrawn-macro, SLVT, floorplan, feed, band-unit and pin checks on their bad inputs
+     - runs the withdrawn-macro, SLVT, floorplan, feed, band-unit, pin and spare checks on their bad inputs, and the spare check on its good one
    * - ``views``, ``handoff-LEVEL``, ``check-views``, ``check-fail-views``
      - hand-off views and their checks (section Hand-off views)
    * - ``own-checks``, ``own-*``
@@ -197,6 +199,10 @@ databases, and ``own-checks`` runs them all, one at a time, to keep to
      - ``own-ir-top``
      - the top meets its share with each partition drawing its power through its via stacks
 
+The scan check lists the spare flops outside the chains, with the reason,
+and fails on any other flop outside a chain. Equivalence needs no setting
+for the spares, since no spare drives anything.
+
 ``own-fail`` shows every own check failing on its bad input in
 ``tests/cases/own_checks``. ``own-ir-case`` feeds the top from one bump of
 each net and stands outside ``own-fail``, because it needs the routed top and
@@ -211,8 +217,8 @@ and then runs ``make check-views``. ``make handoff-ru`` or ``make
 handoff-top`` writes one level's views alone. The views are never committed.
 The integration notes, section Views, list them and say how they are written.
 
-``make check-views`` runs the pin check on both levels' final DEFs and two
-checks on the views:
+``make check-views`` runs the pin and spare checks on both levels' final
+DEFs and two checks on the views:
 
 - ``scripts/check_withdrawn.py`` fails if ``fakeram_256x128`` names a
   structure in any GDS (read with KLayout's Python module at ``PYTHON_EXE``)

@@ -535,7 +535,9 @@ paths with room and SLVT stays near a fifth of the cells. The flow then caps
 SLVT at ``SLVT_SHARE`` (24%) of the standard cells, counted without taps,
 fill, decaps, macros and partitions. The SLVT cells with the most setup slack
 go back to their LVT twins, one at a time and only while their slack stays
-above ``SLVT_SWAP_MARGIN`` (15 ps), so that the worst slack is kept. Each
+above ``SLVT_SWAP_MARGIN`` (15 ps), so that the worst slack is kept. Cells
+that drive a clock net are never swapped, since the tree is built of SLVT
+buffers and balanced with them. Each
 repair may take SLVT over its share again, so the cap runs after the setup
 repair of placement, after the repair that follows the clock tree, after the
 repair at global routing and in the ECO. ``scripts/check_vt.py`` holds each
@@ -550,3 +552,149 @@ top         6,474 (10.6%)    43,741 (71.4%)   11,027 (18.0%)   61,242
 
 The shares are those of the final DEFs. In the partition the cap swapped
 3,218 cells back to LVT after global routing.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, placed by plan so that a fix after the base
+layers are made can be wired in the metal layers alone. The spares serve no
+function: every input is tied low, every output is open, and no spare
+stands in a scan chain or on the clock tree until a metal change wires it
+in.
+
+Cell mix
+~~~~~~~~
+
+The mix follows the fixes that a block of this kind needs after tape-out. A
+control path needs a gate or two (a state machine's next-state term, the
+sense of a compare, an extra enable). A register may need a mux in front of
+it, or a new register may be needed with its clock and reset. A long net may
+need an inverter or a buffer. One cluster holds one set of the following
+cells (``flow/spare_mix.csv``) and the tie cell that holds its inputs low:
+
+=========  ========================  =====  ================================================
+kind       cell                      count  builds
+=========  ========================  =====  ================================================
+inv        ``INVx1_ASAP7_75t_R``     2      a changed sense, an inverted select or net
+nand2      ``NAND2x1_ASAP7_75t_R``   2      a gate in a control path, with the inverters
+nor2       ``NOR2x1_ASAP7_75t_R``    2      a gate in a control path, a reset term
+ao21       ``AO21x1_ASAP7_75t_R``    1      a mux into a register, with a NOR2 and an INV
+oa21       ``OA21x2_ASAP7_75t_R``    1      an enable or a hold term ahead of a register
+buf        ``BUFx2_ASAP7_75t_R``     1      a repeater on a short net
+buf4       ``BUFx4_ASAP7_75t_R``     1      a repeater on a long net or a larger load
+dff        ``SDFHx1_ASAP7_75t_R``    2      a new register, or a retimed one
+tiehi      ``TIEHIx1_ASAP7_75t_R``   1      a constant one for a metal change
+tie        ``TIELOx1_ASAP7_75t_R``   1      holds every input of the cluster low
+=========  ========================  =====  ================================================
+
+A 2:1 mux takes one INV, one NOR2 and the AO21: (s & a) | (!s & b) is
+AO21(s, a, NOR2(s, !b)). ``SDFHx1`` is the one flop kind of both levels,
+and all registers of the design reset synchronously through their data
+logic, so a new register takes its reset through a spare NOR2 or AO21 ahead
+of its D pin. Every spare is RVT, the most used flavour of both levels and
+the one that leaks least. The SLVT cap counts the spares as cells, so they
+lower the SLVT share a little. A cluster is 14 cells, 5.994 um of row and
+1.618 um2.
+
+Clusters
+~~~~~~~~
+
+Clusters stand on a grid over each region of a level that holds logic
+(``SPARE_REGIONS``). A grid point inside a macro, its halo or a fence of
+another unit is skipped. A cluster is placed at its point in two rows, the
+gates and the tie cell in the row at the point and the flops in the row
+above, or in three rows where the region is narrower than the gate row (the
+west and east strips). Each row of a cluster takes the free sites nearest
+its point, clear of taps, halos and fences, and may move up to 10 um along
+the row to find them. With a grid pitch of p by q, a cell stands at most
+(p + q) / 2 from the nearest grid point, which sets the pitches below. The
+bar that ``make check-spares-LEVEL`` holds is the largest Manhattan distance
+from a standard cell's centre to the centroid of its nearest full cluster:
+25 um at the partition and 40 um at the top.
+
+==========================  ==========================  ===========  ========  ==========
+level, region               box, um                     grid         pitch um  clusters
+==========================  ==========================  ===========  ========  ==========
+partition core              1.08 to 112.806 x 1.08      6 x 12       18.6 x    52
+                            to 190.08                                15.75
+top band                    1.08 to 503.334 x 197.64    21 x 4       23.9 x    53
+                            to 251.127                                13.4
+top band, pin channels of   17.80 to 37.80 and 466.574  1 x 3 each   20 x 14   6
+two macro pairs             to 486.574 x 207.36 to
+                            249.36
+top south strip             y = 1.08 to 6.48            13 x 1       38.6      13
+top west and east strips    x = 1.08 to 6.48 and        1 x 5 each   38.2      10
+                            497.934 to 503.334
+top channels, below the     y = 6.48 to 150.12          1 x 4 each   35.9      12
+bus rows
+top pass-through fences     y = 150.12 to 195.48        1 x 1 each   45.4      2
+==========================  ==========================  ===========  ========  ==========
+
+In the partition the points over the two bank columns are skipped, which
+leaves four columns between the banks and a cluster at each corner above
+and below them. At the top the band's grid skips the macros and the
+partitions' stage fences, and two of the four pin channels of the macro
+pairs got no grid point, so each of those has a column of three clusters.
+The channels get their clusters below the bus rows, and each pass-through
+stage gets one in its fence, which the cluster joins. The middle channel's
+bus rows hold only repeaters of the pass-through bus and no cluster. Those
+repeaters are the cells farthest from a cluster at the top.
+
+The band is short of room. At a placement density of 0.68 its units need
+83% of it (run record "023 Band macro floorplan"). Its 59 clusters take
+95.5 um2 of cells, or 140 um2 of the band's 19,168 um2 of logic room at
+that density, so the band's units and spares together need 83.7% of it.
+
+How the spares stand
+~~~~~~~~~~~~~~~~~~~~
+
+The flow (``flow/scripts/spare_cells.tcl``) makes the spares after global
+placement, places them on free sites at their grid points and fixes them
+(FIRM in the database, FIXED in the DEF). The channels' clusters are made
+after detailed placement instead, once the channels' hard blockages have
+been opened, since legalization takes no fixed cell under a hard blockage.
+The gates, the tie cells and the tie nets are ``dont_touch`` from the
+start. The spare flops get ``dont_touch`` after the clock tree, because the
+tree builder stops on a ``dont_touch`` flop. The scan chains are stitched
+before the spares exist, so no spare joins a chain.
+
+Each spare flop has CLK, D, SE and SI on its cluster's tie-low net and QN
+open, so it never toggles and takes no clock from the tree. A metal change
+that uses one cuts CLK from the tie net and joins it to the nearest leaf net
+of the tree, a clock buffer's output that drives registers of the same
+clock gate, or to the output of the clock gate that the new register
+belongs with. The leaf gains one clock pin (about 0.6 fF), a skew change of
+a few picoseconds. The reset comes from the level's synchronized reset net
+through a spare gate ahead of D, since no register of the design has a
+reset pin.
+
+Figures
+~~~~~~~
+
+The spares cost little beyond their area. Their leakage is that of sign-off's
+``power`` at TT, from its per-instance table, and it is part of each level's
+power and logic power figures. The SLVT shares are those of
+``scripts/check_vt.py``, with the spares and without them. The figures
+come from the final layouts and the sign-off runs of the build of b9fe2a4.
+
+==================================  =================  =================
+figure                              partition          top
+==================================  =================  =================
+clusters                            52                 96
+spare cells, tie cells included     728                1,344
+spare cell area                     84.16 um2          155.36 um2
+share of the standard-cell area     1.04%              1.56%
+leakage at TT                       0.08 uW            0.16 uW
+SLVT share with, without spares     24.4%, 24.7%       12.9%, 13.2%
+farthest cell from a full cluster   17.18 um           39.49 um
+==================================  =================  =================
+
+``scripts/spare_report.py`` reports the spares of a final DEF by region
+and kind, and the farthest standard cell from its nearest full cluster. It
+fails on a region without a full cluster, a spare with a connected output,
+an input that is not on a tie net, a spare flop on a clock net or in a scan
+chain, and a cell farther than the level's bar. The own scan check lists
+the spare flops as outside the chains, with the reason, and still fails on
+any other flop outside a chain. Equivalence of the routed netlists with the
+RTL passes with the spares in and no setting for them, since no spare
+drives anything.

@@ -90,6 +90,73 @@ one round. The mean ``core_clk`` insertion rose by 41.5 ps and that of
 the new figures of the section Clocks. The partition draws 0.64 mW more,
 0.16 mW of it in its clock tree (4.35 mW against 4.19 mW).
 
+Partition power from 1.1 to 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition draws 73.22 mW at the workload (TT) in the release build of
+7575032 against 72.58 mW in the release build of f434ff7, from the same
+synthesized netlist. The 0.64 mW lies in the cells that the clock tree and
+the timing repair chose for the new placement, not in longer wires. The
+routed wire of 7575032 is 1,628 um shorter (322,458 um) and its capacitance
+0.78 pF lower. Of the rise, 0.45 mW is internal power, 0.19 mW switching
+power and 0.005 mW leakage. The table gives the per-instance power of the
+power check, with the 1.1 columns from the release build of f434ff7 and the
+1.2 columns from the release build of 7575032. Its first five rows make up
+the clock power of the report (4.19 mW and 4.35 mW). The memories draw a
+further 8.80 mW in both builds that is not listed by instance. When each
+cell that the flow added is counted with the unit whose cells share its
+nets, the slice store gains 0.25 mW (0.20 mW of it in clock buffers), lane 6
+gains 0.21 mW (0.11 mW in repeaters) and the read path 0.19 mW, while lanes
+3 and 0 lose 0.10 mW and 0.08 mW.
+
+The 1,189 registers on the ungated clock (read path, slice store, hold port,
+control, energy output and ingress) are clocked from 58 leaf buffers in
+7575032 against 47 in f434ff7, and 29 of these leaves are BUFx12f, BUFx16f
+or BUFx24 where f434ff7 had one. Twelve BUFx24 leaves drive 21 registers
+each on average, mostly those of the slice store and the read path between y
+= 93 and 110 um, where f434ff7 drove 26 on average from each BUFx6f. The
+leaves draw 0.23 mW more for the same clock pins, and the levels above them
+draw 0.08 mW more switching power for 36 fF more wire and the larger leaf
+inputs. The tree builder's own report shows 70 tree nets of fanout 24 or
+less against 22, and the BUFx24 leaves are present at the end of the clock
+tree stage. Each memory clock buffer is created with the cell of the nearest
+register leaf, so five of the eight became BUFx24 and two BUFx12f (0.06 mW
+more), although each drives one macro clock pin through less than 1 fF of
+wire. The buffers below the copies of the lanes' and the read path's main
+clock gates went the other way (73 BUFx8 and 15 BUFx12f against 89 BUFx12f),
+which together with the gates gives back 0.24 mW. Outside the clock network
+the layout holds 90 more repeaters, and larger ones (307 BUFx6f against 136,
+800 BUFx3 against 919). Their 0.24 mW is spread over the lanes' datapath and
+the read path's product registers, and no single driver gains more than 0.03
+mW of repeater power. The setup repair after the clock tree met 161 failing
+endpoints (worst -18.2 ps) against 120 (worst -16.4 ps) and inserted 500
+buffers where that of f434ff7 inserted none. Registers and the remaining
+logic (0.20 mW, mostly from resizing) and 114 more hold buffers (0.04 mW)
+make up the rest.
+
+==================================  ==========  ==========  ======  ======  =======
+cells                               count 1.1   count 1.2   mW 1.1  mW 1.2  change
+==================================  ==========  ==========  ======  ======  =======
+``core_clk`` leaves to registers    47          58          0.746   0.974   +0.228
+``core_clk`` upper levels           37          38          0.878   0.981   +0.103
+memory clock buffers                8           8           0.182   0.245   +0.063
+buffers below clock gates           150         156         2.074   1.883   -0.191
+clock gates                         141         151         0.314   0.268   -0.046
+repeaters                           3,569       3,659       2.994   3.237   +0.243
+hold buffers                        1,340       1,454       0.281   0.323   +0.042
+registers                           6,108       6,108       11.010  11.123  +0.113
+other logic                         45,900      45,732      14.013  14.097  +0.083
+memories                            8           8           31.290  31.291  +0.001
+all listed instances                57,308      57,372      63.781  64.422  +0.640
+==================================  ==========  ==========  ======  ======  =======
+
+The cap on SLVT cells (floorplan chapter, section Threshold voltages) also
+sent 99 of the 1.2 partition's clock buffers back to LVT after the tree was
+built, where it had sent none in 1.1 (91 of the final layout's 252 tree
+buffers are LVT), and the partition's clock skew in sign-off rose from 18.0
+to 27.2 ps. From 1.3 on the cap leaves every cell
+that drives a clock net alone.
+
 The own IR check's worst points on the top's own cells are no longer in the
 rows at the channel mouths but in the band macros at the two ends
 (``u_bseq_table.g_macro[0]`` on VDD and ``u_egress.g_macro[3]`` on VSS).
