@@ -19,6 +19,95 @@ clean build of 671b307, which equals 1.0, or from the build of 8efc604
 where the text names it. Figures that rest on the typical-only view of
 ``fakeram_256x64`` are estimates, and the tables say so.
 
+Changes from 1.2
+----------------
+
+Release 1.3 adds spare cells to both levels, so that a later fix can be made
+in the metal layers alone. The RTL, the constraints, the power grid and the
+pins of both levels are those of 1.2. Both levels were laid out again, the
+partition from the same synthesized netlist as in 1.2. The top's synthesis
+reads the rebuilt partition's slow view, and it gave 43,430 cells against
+43,760. No pin moved at either level (the pin checks on the placed, final
+and hand-off DEFs).
+
+The spares stand in clusters of two INV, two NAND2, two NOR2, an AO21, an
+OA21, a BUFx2, a BUFx4, two ``SDFHx1`` flops and a TIEHI, all RVT, with a
+tie cell that holds every input low. The floorplan chapter (section Spare
+cells) gives the plan. They serve no function, take no clock and join no
+scan chain. The chip needs nothing for them.
+
+==============  ========  =====  ==========
+level, region   clusters  cells  area, um2
+==============  ========  =====  ==========
+partition core  52        728    84.16
+top band        59        826    95.48
+top south       13        182    21.04
+top west        5         70     8.09
+top east        5         70     8.09
+top channels    14        196    22.66
+==============  ========  =====  ==========
+
+Every standard cell of the partition stands within 17.2 um of a full
+cluster, and every one of the top within 39.5 um (the pass-through bus
+repeaters in the middle channel's bus rows are the farthest). The spares
+leak 0.08 uW in each partition and 0.16 uW at the top at TT.
+
+Three other changes came with the new layout:
+
+* The cap on SLVT cells leaves every cell that drives a clock net alone. In
+  1.2 it had sent 99 of the partition's SLVT tree buffers back to LVT after
+  the tree was built.
+* Cells of the band's units that global placement leaves over a partition
+  go up into the band above it before legalization. In 1.2 bank 1's
+  threshold registers had been taken from there to the west and south
+  strips, and the clock gate of threshold word 17 stood in the first
+  channel between them. No cell of the sorter, the energy sum, the
+  threshold registers or the sequencer now stands in a channel or a strip.
+* A pass-through bus net longer than 200 um gets a repeater halfway after
+  placement, which lands in the middle channel. A 245 um net from the
+  third channel to the first had read 349 ps of slew in sign-off against
+  the limit of 320 ps.
+
+The 1.2 column comes from the release build of 7575032 (run record 024)
+and the 1.3 column from the build of b9fe2a4, whose figures were recorded
+for the release (run record 025). The last column names the run or report.
+
+=============================================  ============  ============  ==================================
+figure                                         1.2           1.3           run
+=============================================  ============  ============  ==================================
+partition power at the workload, TT            73.22 mW      73.32 mW      ``srsf_ru-final``, ``power``
+partition logic power, macros aside            33.13 mW      33.23 mW      ``srsf_ru-final``, ``goals``
+partition clock network power                  4.35 mW       4.19 mW       ``srsf_ru-final``, ``power``
+top's own logic power                          26.52 mW      26.20 mW      ``srsf_top-final``, ``goals``
+block logic power (4 x partition + top)        159.0 mW      159.1 mW      both runs
+block power at the workload, TT                359.42 mW     359.49 mW     ``srsf_top-final``, ``power``
+partition worst setup, ``func`` SS             +5.89 ps      +6.08 ps      ``srsf_ru-final``, ``slack``
+partition worst hold, ``func`` FF              +8.7 ps       +7.7 ps       ``srsf_ru-final``, ``slack``
+top worst setup, ``func`` SS                   +21.1 ps      +18.9 ps      ``srsf_top-final``, ``slack``
+top worst hold, ``func`` FF                    +10.3 ps      +8.8 ps       ``srsf_top-final``, ``slack``
+partition clock skew                           27.2 ps       21.5 ps       ``srsf_ru-final``, ``clocks``
+insertion delay of the partition's slow view   195.0 ps      217.6 ps      partition abstract
+partition ``core_clk`` mean insertion, SS      191.2 ps      213.6 ps      ``srsf_ru-final``, ``clocks``
+top ``core_clk`` mean insertion, SS            379.5 ps      348.5 ps      ``srsf_top-final``, ``clocks``
+top ``core_clk`` mean insertion, TT            299.5 ps      274.6 ps      ``srsf_top-final``, ``clocks``
+top ``core_clk`` mean insertion, FF            257.0 ps      235.8 ps      ``srsf_top-final``, ``clocks``
+top ``fabric_clk`` mean insertion, SS          78.5 ps       79.9 ps       ``srsf_top-final``, ``clocks``
+top global route, gcell edges over capacity    27            8             flow's global route
+top cell area                                  9,871 um2     10,123 um2    ``srsf_top-final``, ``placement``
+=============================================  ============  ============  ==================================
+
+The top's mean ``core_clk`` insertion fell by 31.0 ps at SS, 24.9 ps at TT
+and 21.2 ps at FF, more than the 10 ps that a chip's tree could absorb
+unchanged, so the chip must balance its tree against the new figures of
+the section Clocks. The top's tree was all SLVT in 1.2 too, so the SLVT cap
+is not the cause at the top. For the new placement the tree builder made
+1,387 buffers with 1,168 leaves for ``core_clk``, against 933 and 821, and
+aimed its leaves at a slew of 37.5 ps against 33.1 ps. The partition's
+mean insertion rose by 22.4 ps at SS with its tree kept in SLVT, which the
+top's balance takes in through the view (fewer buffers at the partitions'
+clock pins). Its skew fell from 27.2 to 21.5 ps. The causes of both
+insertion changes were not traced further than the trees' buffer counts.
+
 Changes from 1.1
 ----------------
 
