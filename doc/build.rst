@@ -165,7 +165,9 @@ A clean clone of 671b307 passed again, 15 of 15 steps in 53 minutes, beside a
 clean clone that ran ``make signoff`` (runs/018), and a clean clone of the
 1.1 release commit f434ff7 passed 15 of 15 in 58 minutes, beside the release
 build (runs/022). A clean clone of the 1.2 release commit 7575032 passed 15 of
-15 in 52 minutes, beside the release build (runs/024).
+15 in 52 minutes, beside the release build (runs/024), and one of the 1.3
+release commit e06afbf 15 of 15 in 43 minutes, beside the release build
+(runs/026).
 
 Own checks
 ----------

@@ -675,7 +675,8 @@ The spares cost little beyond their area. Their leakage is that of sign-off's
 ``power`` at TT, from its per-instance table, and it is part of each level's
 power and logic power figures. The SLVT shares are those of
 ``scripts/check_vt.py``, with the spares and without them. The figures
-come from the final layouts and the sign-off runs of the build of b9fe2a4.
+come from the final layouts and the sign-off runs of the build of b9fe2a4,
+whose final DEFs the release build of 1.3 (e06afbf) equals.
 
 ==================================  =================  =================
 figure                              partition          top

@@ -72,3 +72,9 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 023-band-macro-floorplan B9,grt,-0.9,,5.2,39,,
 024-release-1.2 srsf_ru,final,5.9,0.0,8.7,,0,7982
 024-release-1.2 srsf_top,final,21.1,0.0,10.3,27,0,9871
+025-spare-cells A srsf_top,grt,-22.57,,9.45,23,,
+025-spare-cells B srsf_top,grt,-28.23,,9.92,31,,
+025-spare-cells C srsf_top,grt,-10.24,,9.74,11,,
+025-spare-cells D srsf_top,grt,-3.73,,9.95,8,,
+026-release-1.3 srsf_ru,final,6.1,0.0,7.7,,0,8140
+026-release-1.3 srsf_top,final,18.9,0.0,8.8,8,0,10123
