@@ -9,11 +9,12 @@ the signal interfaces described in the interface chapter. This chapter gives
 what the chip team needs to place, feed, clock, test and time the block.
 
 Every measured figure below comes from the whole sign-off runs and the own
-checks of the release build of 1.2 (commit 7575032, ``make signoff`` from a
-clean clone, run record 024) and names the run that made it. ``make views``
+checks of the release build of 1.3 (commit e06afbf, ``make signoff`` from a
+clean clone, run record 026) and names the run that made it. ``make views``
 ran in the same clone on the release databases. The sign-off runs are
 ``srsf_ru-final`` and ``srsf_top-final``, the ``signoff`` command on each
-level's final layout, the partition first. Figures of 1.1 come from the
+level's final layout, the partition first. Figures of 1.2 come from the
+release build of 7575032 (run record 024). Figures of 1.1 come from the
 release build of f434ff7 (run record 022). Figures of 1.0 come from the
 clean build of 671b307, which equals 1.0, or from the build of 8efc604
 where the text names it. Figures that rest on the typical-only view of
@@ -357,7 +358,7 @@ pins also holds the taps, fill cells and decaps, which the plain netlist
 leaves out, as the final netlist does. The PDK has one set of extraction
 rules, so the three SPEF files come from the same extraction.
 
-In the release clone of 1.2 ``make views`` ended with ``exit 0``. Its view
+In the release clone of 1.3 ``make views`` ended with ``exit 0``. Its view
 check held the views to the routed levels and each level's final DEF to its
 pin file::
 
@@ -455,10 +456,10 @@ Keep-outs inside the block:
      - the partition's spine, symbol, configuration and output stage flops (220 each)
    * - fence ``passthru_stage1``
      - (120.366, 150.120) to (132.336, 195.480)
-     - first pass-through stage and the clock buffers that feed only it
+     - first pass-through stage, the clock buffers that feed only it and one spare cluster
    * - fence ``passthru_stage2``
      - (372.078, 150.120) to (384.048, 195.480)
-     - second pass-through stage, the inverters before it and the clock buffers that feed only it
+     - second pass-through stage, the inverters before it, the clock buffers that feed only it and one spare cluster
 
 The chip places nothing inside the outline and routes nothing over it,
 because every layer from M1 to M9 is in use there.
@@ -472,7 +473,7 @@ west and east edges are M6 shapes 0.069 um deep and 0.032 um high. Positions
 are the pin centres in the final DEF. Every pin stands where the block's
 pin file (``flow/srsf_top/pins.csv``) puts it, and each build checks its
 placed and final DEF against that file, so that a pin moves only in a
-release that says so. Release 1.2 moved none.
+release that says so. Release 1.3 moved none.
 
 .. list-table::
    :header-rows: 1
@@ -558,8 +559,8 @@ M8, M9   power mesh only                    not used
 
 The partition obstructs M1 to M5 over its whole outline, so the top crosses
 it on M6 and M7 only. No layer up to M9 is left free for the chip over the
-block. The routed wire of the top is 829,506 um (M6 309,808 um, the largest
-share) and that of a partition 322,458 um (sign-off ``routing``,
+block. The routed wire of the top is 843,239 um (M6 313,211 um, the largest
+share) and that of a partition 327,650 um (sign-off ``routing``,
 ``srsf_top-final`` and ``srsf_ru-final``).
 
 Power
@@ -631,33 +632,33 @@ Static IR drop at the workload, with ideal supplies at the feed points, at
      - run
    * - partition
      - 1.0% (7 mV)
-     - 0.233% (1.63 mV at ``clkbuf_leaf_5_core_clk``, 75.168, 55.35)
-     - 0.217% (1.52 mV at ``clkbuf_leaf_7_core_clk``, 76.14, 91.8)
+     - 0.270% (1.89 mV at ``memory_clock_buffer_2``, 20.25, 137.97)
+     - 0.249% (1.74 mV at ``clkbuf_leaf_11_core_clk``, 65.988, 86.94)
      - ``srsf_ru-final``, ``ir``
    * - top, worst, each partition fed on its centre line
      - 2.0% (14 mV)
-     - 3.17% (22.2 mV at the node of ``u_ru3``, 441.48, 102.06), open
+     - 3.18% (22.3 mV at the node of ``u_ru3``, 441.48, 102.06), open
      - 3.47% (24.3 mV at the node of ``u_ru2``, 315.432, 102.06), open
      - ``srsf_top-final``, ``ir``
    * - top's own cells, each partition fed on its centre line
      - 2.0%
-     - 1.64% (11.5 mV in the east strip at 500.688, 102.87)
+     - 1.65% (11.5 mV in the east strip at 502.956, 102.87)
      - 1.47% (10.3 mV in the west strip at 4.374, 100.44)
      - voltage files of ``srsf_top-final``, ``ir``
    * - top's own cells, partitions drawn through their via stacks
      - 2.0%
-     - 1.42% (9.97 mV in ``u_bseq_table.g_macro[0]`` at 9.44, 228.528)
-     - 1.53% (10.72 mV in ``u_egress.g_macro[3]`` at 494.934, 228.144)
+     - 1.67% (11.70 mV in the west strip at 4.374, 191.43)
+     - 1.54% (10.75 mV in ``u_egress.g_macro[3]`` at 494.934, 228.144)
      - own check ``make own-ir-top``
    * - top at the partitions' via stacks
      -
-     - 0.74% (5.20 mV)
-     - 0.76% (5.31 mV)
+     - 0.74% (5.21 mV)
+     - 0.76% (5.32 mV)
      - own check ``make own-ir-top``
    * - both levels
      - 3%
-     - 0.98%, estimate
-     - 0.98%, estimate
+     - 1.01%, estimate
+     - 1.01%, estimate
      - partition's worst plus the top's at the stacks
 
 The sign-off run sets each partition's power on the partition instance. Its
@@ -665,8 +666,8 @@ solver gives the instance's supply pin a single node on M1, placed at the
 average of the pin's shapes, and that node is the one listed in the voltage
 file. The node is joined without resistance to the midpoint of each shape of
 the pin, and the pin's shapes are the partition's 52 M5 straps of the rail,
-each one shape 189 um long. The whole partition current (104.60 mA, from
-73.22 mW at 0.7 V) therefore enters the top's grid at the straps' midpoints
+each one shape 189 um long. The whole partition current (104.75 mA, from
+73.32 mW at 0.7 V) therefore enters the top's grid at the straps' midpoints
 on the partition's centre line (y = 102.06) and flows along M5 to the
 nearest via stacks. The current file lists no resistor at the node, and on
 every partition and rail the current that enters at the 52 midpoints adds up to
@@ -679,7 +680,7 @@ and gives the share of each partition's current that passes through the
 stacks near its centre line. The nearest row of stacks lies 0.92 um from
 the line on VDD (y = 102.98) and 1.78 um on VSS (y = 100.28). Within 6 um
 there are two rows on each rail, and within 12 um there are five on VDD and
-four on VSS. The even share of the 1,820 stacks is 57.5 uA.
+four on VSS. The even share of the 1,820 stacks is 57.6 uA.
 
 .. list-table::
    :header-rows: 1
@@ -695,7 +696,7 @@ four on VSS. The even share of the 1,820 stacks is 57.5 uA.
      - 76.4%
      - 94.2%
      - 4.3 uA
-     - 2.94%
+     - 2.95%
    * - ``u_ru1``, VDD
      - 55.0%
      - 75.7%
@@ -707,41 +708,41 @@ four on VSS. The even share of the 1,820 stacks is 57.5 uA.
      - 77.1%
      - 95.0%
      - 3.5 uA
-     - 2.82%
+     - 2.83%
    * - ``u_ru3``, VDD
      - 54.8%
      - 75.5%
      - 92.6%
-     - 4.9 uA
-     - 3.17%
+     - 5.0 uA
+     - 3.18%
    * - ``u_ru0``, VSS
      - 46.9%
      - 75.9%
      - 91.0%
      - 5.1 uA
-     - 3.42%
+     - 3.43%
    * - ``u_ru1``, VSS
      - 47.3%
      - 76.8%
      - 92.2%
      - 4.0 uA
-     - 3.28%
+     - 3.29%
    * - ``u_ru2``, VSS
      - 46.8%
      - 75.8%
      - 90.7%
-     - 4.5 uA
+     - 4.4 uA
      - 3.47%
    * - ``u_ru3``, VSS
      - 47.6%
      - 77.5%
      - 93.2%
      - 4.1 uA
-     - 3.09%
+     - 3.10%
 
-From 293 to 386 stacks of each partition and rail carry some of the top's
-own current through the partition's straps, against the feed (1.21 to
-1.81 mA), so the stack currents add up to 107.02 to 108.23 mA and not to
+From 287 to 386 stacks of each partition and rail carry some of the top's
+own current through the partition's straps, against the feed (1.19 to
+1.82 mA), so the stack currents add up to 107.13 to 108.39 mA and not to
 the partition current. The shares above count that current with its sign.
 
 A partition draws its current through all of its stacks, not at its centre
@@ -762,19 +763,19 @@ at 714 ps and fabric clock at 1.43 ns):
      - power
      - run
    * - four partitions
-     - 292.9 mW (4 x 73.22 mW, each from the partition's own workload run)
+     - 293.3 mW (4 x 73.32 mW, each from the partition's own workload run)
      - ``srsf_top-final``, ``power``
    * - eight band macros
      - 40.0 mW (3.90 to 3.92 mW each from the view and 1.1 mW each from the limits)
      - ``srsf_top-final``, ``power``
    * - top's own cells
-     - 26.5 mW
+     - 26.2 mW
      - ``srsf_top-final``, ``power``
    * - whole block
-     - 359.4 mW over a run of 40,092.6 ns
+     - 359.5 mW over a run of 40,092.6 ns
      - ``srsf_top-final``, ``power``
    * - one partition
-     - 73.22 mW over a run of 19,428.3 ns, of it 40.09 mW in its eight macros and 4.35 mW in its clock tree
+     - 73.32 mW over a run of 19,428.3 ns, of it 40.09 mW in its eight macros and 4.19 mW in its clock tree
      - ``srsf_ru-final``, ``power``
 
 Each macro is taken at 5 mW, as the specification asks: its view charges
@@ -813,66 +814,67 @@ the timing reports of each corner (``timing/func/<corner>/sta.tsv``) of
      - port registers from the mean (limit)
    * - top ``core_clk``
      - SS
-     - 379.5 ps
-     - 358.8 to 392.3 ps
-     - 33.5 ps
+     - 348.5 ps
+     - 331.2 to 366.2 ps
+     - 35.0 ps
+     - 15.9 ps (35.7 ps)
+   * - top ``core_clk``
+     - TT
+     - 274.6 ps
+     - 262.3 to 288.2 ps
+     - 25.9 ps
      - 12.0 ps (35.7 ps)
    * - top ``core_clk``
-     - TT
-     - 299.5 ps
-     - 277.5 to 312.0 ps
-     - 34.5 ps
-     - 12.5 ps (35.7 ps)
-   * - top ``core_clk``
      - FF
-     - 257.0 ps
-     - 234.1 to 269.9 ps
-     - 35.8 ps
-     - 12.9 ps (35.7 ps)
+     - 235.8 ps
+     - 223.3 to 249.5 ps
+     - 26.2 ps
+     - 13.1 ps (35.7 ps)
    * - top ``fabric_clk``
      - SS
-     - 78.5 ps
-     - 78.0 to 79.1 ps
-     - 1.1 ps
-     - 0.6 ps (71.4 ps)
+     - 79.9 ps
+     - 79.0 to 80.6 ps
+     - 1.6 ps
+     - 0.9 ps (71.4 ps)
    * - top ``fabric_clk``
      - TT
-     - 61.2 ps
-     - 60.7 to 61.8 ps
-     - 1.1 ps
-     - 0.6 ps (71.4 ps)
+     - 59.2 ps
+     - 58.4 to 59.9 ps
+     - 1.5 ps
+     - 0.9 ps (71.4 ps)
    * - top ``fabric_clk``
      - FF
-     - 52.0 ps
-     - 51.4 to 52.7 ps
-     - 1.3 ps
-     - 0.7 ps (71.4 ps)
+     - 48.1 ps
+     - 47.2 to 48.7 ps
+     - 1.5 ps
+     - 0.9 ps (71.4 ps)
    * - partition ``core_clk``
      - SS
-     - 191.2 ps
-     - 181.5 to 208.7 ps
-     - 27.2 ps
-     - 17.5 ps (35.7 ps)
+     - 213.6 ps
+     - 205.6 to 227.1 ps
+     - 21.5 ps
+     - 13.5 ps (35.7 ps)
    * - partition ``core_clk``
      - TT
-     - 148.6 ps
-     - 139.3 to 161.4 ps
-     - 22.1 ps
-     - 12.9 ps (35.7 ps)
+     - 167.3 ps
+     - 159.5 to 177.6 ps
+     - 18.1 ps
+     - 10.3 ps (35.7 ps)
    * - partition ``core_clk``
      - FF
-     - 125.8 ps
-     - 116.5 to 136.6 ps
-     - 20.1 ps
-     - 10.8 ps (35.7 ps)
+     - 142.7 ps
+     - 135.0 to 154.7 ps
+     - 19.7 ps
+     - 12.0 ps (35.7 ps)
 
 The top's rows count its own 14,902 ``core_clk`` and 90 ``fabric_clk``
-registers, and the partition's rows its 6,108. The largest clock slew at a
-register is 31.1 ps at TT in the top and 35.0 ps in the partition, against
-60 ps. Inside the top, buffers in front of each partition's clock pin bring
-the partitions' registers to the top's mean arrival (the floorplan chapter,
-section Clock tree). The partitions' timing views require a period of at
-least 700.1 ps at SS, so ``core_clk`` keeps 13.9 ps on that check
+registers, and the partition's rows its 6,108. The spare flops (192 at the
+top and 104 in each partition) take no clock and are not counted. The
+largest clock slew at a register is 29.4 ps at TT in the top and 32.9 ps in
+the partition, against 60 ps. Inside the top, buffers in front of each
+partition's clock pin bring the partitions' registers to the top's mean
+arrival (the floorplan chapter, section Clock tree). The partitions' timing views require a period of at
+least 696.4 ps at SS, so ``core_clk`` keeps 17.6 ps on that check
 (``srsf_top-final``, ``min_period.rpt``).
 
 What the chip's tree must provide:
@@ -880,7 +882,7 @@ What the chip's tree must provide:
 * ``core_clk`` and ``fabric_clk`` at their pins, with the edge of the
   modelled driver or a faster one.
 * A balance that takes the block as a sink whose insertion delay is the mean
-  above (379.5 ps for ``core_clk`` and 78.5 ps for ``fabric_clk`` at SS).
+  above (348.5 ps for ``core_clk`` and 79.9 ps for ``fabric_clk`` at SS).
   Every port budget counts from the block's mean register arrival, so any
   offset between the chip's interface registers and that mean comes out of
   the budgets in the section Timing.
@@ -940,8 +942,8 @@ Test
 
 Every register is an ``SDFH`` scan flop, and every clock gate is an
 ``ICGx1`` whose test enable is ``scan_en``. The top's final netlist holds
-523 gates (204 from the RTL and 319 copies placed near their registers) and
-the partition's 151 (43 and 108). A clock gate also opens while its domain
+493 gates (204 from the RTL and 289 copies placed near their registers) and
+the partition's 149 (43 and 106). A clock gate also opens while its domain
 is in reset.
 
 =========  ===========  =============  ============  ============  ====================
@@ -980,9 +982,11 @@ Clocks and modes). The resets may stay asserted while the chains shift.
 The chain lengths come from the scan-chain reports of the build
 (``scan_chains.tsv`` of each level). The flops have an inverted output only,
 so a chain of odd length returns its pattern inverted at ``scan_out``. The
-516 flops of the pass-through stages are in chains 33 (323 flops) and 34
-(193), as traced in the final netlist, so ``upb_out_*`` carries chain data
-while the chains shift.
+516 flops of the pass-through stages are in chains 33 (144 flops) and 34
+(372), as traced in the final netlist, so ``upb_out_*`` carries chain data
+while the chains shift. The spare flops, 192 at the top and 104 in each
+partition, stand outside the chains by design (floorplan chapter, section
+Spare cells).
 
 Timing
 ------
@@ -1042,40 +1046,40 @@ path starts or ends at the interface, setup in ``func`` at SS and hold in
      - setup, SS
      - hold, FF
    * - ``ruN_axis_tdata`` in
-     - +91.8 ps
-     - +16.3 ps
+     - +84.4 ps
+     - +19.7 ps
    * - ``ruN_axis_tvalid`` in
-     - +51.1 ps
-     - +29.9 ps
+     - +67.6 ps
+     - +29.7 ps
    * - ``ruN_axis_tlast`` in
-     - +21.1 ps (``ru0``)
-     - +41.2 ps
+     - +45.6 ps
+     - +37.4 ps
    * - ``ruN_axis_tlast`` to ``ruN_axis_tready``
-     - +33.5 ps (``ru0``)
-     - +36.4 ps (``ru3``)
+     - +33.4 ps (``ru1``)
+     - +36.4 ps (``ru0``)
    * - ``du_axis_tready`` in
-     - +24.8 ps
-     - +20.7 ps
+     - +39.4 ps
+     - +28.1 ps
    * - ``du_axis_*`` out
-     - +139.3 ps
-     - +68.1 ps
+     - +157.3 ps
+     - +52.3 ps
    * - ``upb_in_*`` in
-     - +25.3 ps (``upb_in_data[88]``)
-     - +22.3 ps
+     - +18.9 ps (``upb_in_data[82]``)
+     - +22.9 ps
    * - ``upb_out_*`` out
-     - +99.9 ps
-     - +61.4 ps
+     - +73.9 ps
+     - +72.8 ps
    * - ``ahb_*`` in
-     - +166.4 ps
-     - +11.8 ps
+     - +322.9 ps
+     - +10.1 ps
    * - ``ahb_*`` out
-     - +479.8 ps
-     - +60.8 ps
+     - +432.5 ps
+     - +61.7 ps
    * - ``fabric_rst_n`` in
-     - +315.7 ps
-     - +10.7 ps
+     - +344.0 ps
+     - +9.7 ps
    * - ``core_rst_n``, bound
-     - +653.1 ps
+     - +644.9 ps
      - no check
 
 Worst slack of each level by mode and corner (sign-off ``slack``):
@@ -1083,10 +1087,10 @@ Worst slack of each level by mode and corner (sign-off ``slack``):
 =========  =====  =========  =========  =========  =======  =======  =======
 level      mode   setup SS   setup TT   setup FF   hold SS  hold TT  hold FF
 =========  =====  =========  =========  =========  =======  =======  =======
-top        func   +21.1      +57.6      +70.6      +22.6    +15.5    +10.3
-top        shift  +4,466.6   +4,544.9   +4,583.0   +22.6    +15.5    +10.3
-partition  func   +5.89      +21.6      +30.2      +22.5    +14.7    +8.7
-partition  shift  +4,250.3   +4,309.0   +4,339.2   +22.5    +14.7    +8.7
+top        func   +18.9      +57.5      +70.6      +27.2    +16.1    +8.8
+top        shift  +4,503.0   +4,636.0   +4,701.3   +27.2    +16.1    +8.8
+partition  func   +6.08      +21.8      +30.3      +20.3    +12.9    +7.7
+partition  shift  +4,244.7   +4,301.7   +4,330.1   +20.3    +12.9    +7.7
 =========  =====  =========  =========  =========  =======  =======  =======
 
 All figures are in ps. The top times the partitions through their Liberty
@@ -1106,8 +1110,8 @@ the channel between ``u_ru0`` and ``u_ru1``, and the second
 each. Both stages have no reset, because the bus has no ready signal and
 must keep its latency through a core reset. Their contents are unknown for
 the first two cycles after power-up. No timing exception is needed for them.
-The input segment keeps +25.3 ps of setup at SS (into
-``u_passthru.first_data[88]``).
+The input segment keeps +18.9 ps of setup at SS (into
+``u_passthru.first_data[82]``), the top's worst setup path.
 
 Ingress tready
 ~~~~~~~~~~~~~~
@@ -1119,9 +1123,9 @@ outside the block at each end and the 21 ps setup margin, both levels
 together have 714 - 285 - 285 - 21 = 123 ps, of which the partition has 63 ps
 within its own budgets of 315 ps (the constraints chapter, section Partition
 budgets). The RU side must drive ``tlast`` from a register and must not make
-``tlast`` depend on ``tready``. Sign-off measures +33.5 ps of setup on this
-path at the top and +5.89 ps in the partition at SS, and +36.4 ps and
-+19.4 ps of hold at FF.
+``tlast`` depend on ``tready``. Sign-off measures +33.4 ps of setup on this
+path at the top and +6.08 ps in the partition at SS, and +36.4 ps and
++19.3 ps of hold at FF.
 
 Exceptions
 ~~~~~~~~~~
@@ -1167,26 +1171,17 @@ Sign-off and open items
 The partition signs off, with SIGNOFF PASS on 29 checks in
 ``srsf_ru-final``. The top's run ended as follows::
 
-    OPEN  ir           0 of 2 items passed, 1071 s
-    FAIL  record       14 of 18 items passed, 0 s
-    SIGNOFF FAIL srsf_top-final (not signed off): 28 passed; failed: record; open: ir; not applicable: frozen, antenna, rebuilt, faults
+    OPEN  ir           0 of 2 items passed, 1358 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN srsf_top-final (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
 
-The ``record`` check holds the run's figures to those recorded for
-``srsf_top-final`` in ``runs/signoff.csv``, which at 7575032 were still the
-figures of 1.1. Four of them lie outside their tolerance: the cell area
-(9,871.4 against 10,764 um2), the logic power (26.52 against 30.74 mW), the
-cells at synthesis (43,760 against 45,268) and the routed wire (829,506
-against 1,036,159 um). The check fails on the record and not on the layout.
-The 1.2 figures were recorded after the run from the same databases, and a
-run of ``size``, ``placement``, ``routing``, ``power`` and ``record`` then
-passed ``record`` (run record 024). A whole run of the top against the new
-record was not made. The top's release run read the file at its ``record``
-step after the recording and failed on ``ir`` alone, as in 1.1. Every other
-check of
-the top passed, and its ``levels`` check read the partition's report as
-PASS. The top's ECO stage repaired in one round, from setup +11.2 ps and
-hold -4.7 ps after routing, and its report ends with setup +23.0 ps, hold
-+10.6 ps and no slew violation.
+The ``record`` check holds each run's figures to those recorded in
+``runs/signoff.csv`` from the build of b9fe2a4, whose final DEFs the release
+build repeats byte for byte, and it passed at both levels. Every check of
+the top but ``ir`` passed, and its ``levels`` check read the partition's
+report as PASS. The top's ECO stage repaired in one round, from setup
+-4.9 ps and hold +9.1 ps after routing, and its report ends with setup
++15.4 ps, hold +9.8 ps and no slew violation.
 
 .. list-table::
    :header-rows: 1
@@ -1195,10 +1190,10 @@ hold -4.7 ps after routing, and its report ends with setup +23.0 ps, hold
      - figure
      - limit
    * - electrical, slew
-     - 0 pins over, worst 292.3 ps at ``load_slew19685/A`` at SS
+     - 0 pins over, worst 250.0 ps at ``hold16106/A`` at SS
      - 320 ps
    * - electrical, capacitance
-     - 0 pins over, worst 6.62 fF at ``remap16403/Y`` at FF
+     - 0 pins over, worst 12.29 fF at ``u_regs._05781_/Y`` at FF
      - 23.04 fF
    * - drc
      - 0 violations of the deck's 258 rules on 266 of the die's 1,326 windows
@@ -1219,7 +1214,7 @@ hold -4.7 ps after routing, and its report ends with setup +23.0 ps, hold
      - 127,217 um2
      - at most 127,300 um2
    * - goal ``logic_power_mw``
-     - 26.52 mW
+     - 26.20 mW
      - at most 31.1 mW
    * - goal ``bench_symbol_cycles``
      - 6,528
@@ -1228,8 +1223,9 @@ hold -4.7 ps after routing, and its report ends with setup +23.0 ps, hold
      - 6,633
      - at most 7,000
 
-Apart from the record, the block is not signed off while the row below
-stands in ``signoff/pending``.
+The block is not signed off while the ``ir`` row below stands in
+``signoff/pending``. The other two items have no row there and do not hold
+up sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -1238,13 +1234,19 @@ stands in ``signoff/pending``.
      - figure
      - effect on integration
    * - top static IR drop (``srsf_top-final:ir``, a ``tool:`` row)
-     - 3.17% on VDD and 3.47% on VSS against the top's 2.0%, with each partition's 73.22 mW drawn at one node at its centre
-     - none expected. The own check, which draws each partition through its 1,820 via stacks of each rail, reads the top's own cells at 1.42% and 1.53%, and the bump array above is the one to provide.
+     - 3.18% on VDD and 3.47% on VSS against the top's 2.0%, with each partition's 73.32 mW drawn at one node at its centre
+     - none expected. The own check, which draws each partition through its 1,820 via stacks of each rail, reads the top's own cells at 1.67% and 1.54%, and the bump array above is the one to provide.
+   * - ``make band-units`` on the top's final layout
+     - fails on one global-route gcell edge over capacity in the first channel, at (129.4, 194.4) um in the router's report, just below the channel's blocked top rows. No cell of the sorter, the energy sum, the threshold registers or the sequencer stands in a channel or a strip.
+     - none. Sign-off ``routing`` found no violation in the routed layout.
+   * - surviving mutants
+     - partition, all kinds: 3 of 30 (2, 20 and 29, the reset net ``gen_lane[0].u_lane.rst_n`` stuck at 1 where it resets ``u_read_path.t_valid``, ``u_read_path.addr_read`` and the square gate of lane 7). Partition, control: 1 of 20 (91, ``in_reset`` of ``gen_lane[4].u_lane.u_clock_gate`` inverted). Top, all kinds: 1 of 30 (6, a constant bit inverted in ``u_ru0.u_hold_port.hold_slice``). Top, control: 2 of 20 (92, ``in_reset`` of ``u_ru3.gen_lane[0].u_lane.u_square_gate`` stuck at 0, and 106, ``u_ru0.u_energy_out.sending`` stuck at 1).
+     - none. Both levels are above the limits of 85% and 70%.
 
 Sign-off leaves some ground unchecked, and these limits hold for both runs.
 DRC ran its deck on a sample of windows (266 of the top's 1,326 and 48 of
 the partition's 240) and does not judge the markers of rules that stock
-blocks also break (224,183 in 12 rules at the top and 26,212 in 9 rules in
+blocks also break (228,722 in 12 rules at the top and 26,510 in 10 rules in
 the partition). ASAP7 has no LVS deck, so the GDS's metal and vias were
 traced to the cells' pins without device extraction, and the top traces the
 partitions to their pins only. Equivalence compares the functional outputs
@@ -1259,14 +1261,14 @@ The project's own checks on the same build all pass.
    * - check
      - result
    * - scan shift, final netlists
-     - 8 partition chains of 763 to 764 flops, and at the top 16 chains of 90 to 994 flops plus the 32 partition chains port to port, 25 bits through each
+     - 8 partition chains of 763 to 764 flops, and at the top 16 chains of 90 to 994 flops plus the 32 partition chains port to port, 25 bits through each. The 104 spare flops of the partition and the 192 of the top are listed outside the chains.
    * - reset X-check, RTL and final netlists
      - control outputs known after a reset of 16 cycles at both levels
    * - flat timing of both levels, router's timer
-     - worst setup +13.9 ps (``func`` SS), worst hold +8.8 ps (``func`` FF)
+     - worst setup +7.7 ps (``func`` SS), worst hold +7.8 ps (``func`` FF)
    * - port-register skew, ``func`` at SS and FF
-     - partition 18.3 ps (SS) and top 14.1 ps (FF) from the mean, against 35.7 ps
+     - partition 13.9 ps and top 17.3 ps from the mean, both at SS, against 35.7 ps
    * - equivalence of the final netlists to the RTL
-     - pass, the partition in 53 s and the top in 37 s. The clock-gate copies (108 in the partition, 319 at the top) were first merged into their originals.
+     - pass, the partition in 43 s and the top in 27 s. The clock-gate copies (106 in the partition, 289 at the top) were first merged into their originals.
    * - IR drop of the top's own cells, partitions drawn through their via stacks
-     - 1.42% on VDD and 1.53% on VSS, against 2.0%
+     - 1.67% on VDD and 1.54% on VSS, against 2.0%

@@ -85,8 +85,8 @@ estimate for the same reason.
 Measured results
 ----------------
 
-Both results come from the whole sign-off runs of the release build of 1.2
-(commit 7575032, ``make signoff`` from a clean clone, run record 024), and
+Both results come from the whole sign-off runs of the release build of 1.3
+(commit e06afbf, ``make signoff`` from a clean clone, run record 026), and
 the checks of the two levels and of the hand-off views from ``make views``
 and the script in the same clone.
 
@@ -101,18 +101,18 @@ any build, and the installed ASAP7 platform holds no file of that name.
 
 ``make check-withdrawn`` runs it on the whole build tree, which holds both
 levels' layouts, the hand-off views, the sign-off runs' copies and the
-project's own checks. In the release clone of 1.2, after ``make views`` and
+project's own checks. In the release clone of 1.3, after ``make views`` and
 with the release runs' copies, it printed::
 
-    check_withdrawn: PASS, fakeram_256x128 in none of 900 files (72 netlist, 17 DEF, 636 GDS, 12 LEF, 62 Liberty, 28 SPEF, 73 SDC)
+    check_withdrawn: PASS, fakeram_256x128 in none of 894 files (70 netlist, 16 DEF, 636 GDS, 12 LEF, 59 Liberty, 28 SPEF, 73 SDC)
 
-In the release clone of 1.2 the script, run on the two levels' folders
+In the release clone of 1.3 the script, run on the two levels' folders
 (``build/srsf_ru`` and ``build/srsf_top``), printed::
 
     check_withdrawn: PASS, fakeram_256x128 in none of 65 files (14 netlist, 8 DEF, 6 GDS, 3 LEF, 3 Liberty, 10 SPEF, 21 SDC)
 
 ``make views`` ends with the view check, which runs the same script on the
-hand-off views alone. In the release clone of 1.2 it printed::
+hand-off views alone. In the release clone of 1.3 it printed::
 
     check_withdrawn: PASS, fakeram_256x128 in none of 24 files (4 netlist, 2 GDS, 2 LEF, 6 Liberty, 6 SPEF, 4 SDC)
 
@@ -165,7 +165,7 @@ Slice read path
 In the read path each term of the formula has its own register stage, so
 each stage must fit one period of 714 ps. The slacks below are sign-off's
 worst setup slack of the term's paths into the stage's capture registers in
-``func`` at SS (run ``srsf_ru-final`` of the release build of 1.2,
+``func`` at SS (run ``srsf_ru-final`` of the release build of 1.3,
 per-endpoint report ``timing/func/SS/sta.tsv``). The time used is the
 period less the slack. It holds the clock-to-output delay, the logic, the
 wire, the setup time, the 21 ps margin and the skew between the two clock
@@ -183,38 +183,39 @@ pins.
    * - 0 to 1
      - launch, against the macro's setup of 50 ps (typical)
      - the banks' ``addr_in`` and ``ce_in``
-     - ``u_read_path.addr_bank`` to ``gen_slice[0].gen_bank[0]`` ``addr_in[4]``
-     - +84.4 ps, estimate
-     - 629.6 ps, estimate
+     - ``u_read_path.addr_read`` to ``gen_slice[3].gen_bank[1]`` ``addr_in[7]``
+     - +111.2 ps, estimate
+     - 602.8 ps, estimate
    * - 1 to 2
      - access, setup and margin
      - ``u_read_path.d_data``
-     - ``gen_slice[0].gen_bank[0]`` ``rd_out[41]`` to ``d_data[41]``
-     - +137.0 ps, estimate
-     - 577.0 ps, estimate
+     - ``gen_slice[0].gen_bank[0]`` ``rd_out[59]`` to ``d_data[59]``
+     - +86.2 ps, estimate
+     - 627.8 ps, estimate
    * - 2 to 3
      - RE select
      - ``u_read_path.s_re``
-     - ``d_pos`` to ``s_re[15]``
-     - +169.7 ps
-     - 544.3 ps
+     - ``d_pos`` to ``s_re[19]``
+     - +205.6 ps
+     - 508.4 ps
    * - 3 to 4
      - lane input
      - ``u_read_path.l_y_i``, ``l_y_q``
      - ``s_re[1]`` to ``l_y_i[1]``
-     - +472.6 ps
-     - 241.4 ps
+     - +484.5 ps
+     - 229.5 ps
 
 Other paths end at the same registers. The macros' address and enable pins
-are shared with the ingress writes, whose slice select ``u_ingress.wr_slice``
-reaches ``gen_slice[3].gen_bank[0]`` ``addr_in[0]`` with +76.8 ps, the worst
-slack at the macros' pins, and the ``ce_in`` of ``gen_slice[2].gen_bank[0]``
-with +98.7 ps, both estimates on the macro's setup. At ``d_data`` the macro select ``m_select[2]``, registered in
-the same cycle as the access, reaches ``d_data[22]`` with +124.8 ps, and at
-the lane input ``scan_in[3]`` reaches the scan input of ``l_y_q[1]`` with
-+147.5 ps. Every stage fits one period.
+are shared with the ingress writes, whose write valid ``u_ingress.wr_valid``
+reaches the ``ce_in`` of ``gen_slice[1].gen_bank[0]`` with +82.6 ps, the
+worst slack at the macros' pins, and ``addr_in[4]`` of
+``gen_slice[1].gen_bank[1]`` with +90.8 ps, both estimates on the macro's
+setup. At ``d_data`` the macro select ``m_select[2]``, registered in the
+same cycle as the access, reaches ``d_data[34]`` with +139.0 ps, and at the
+lane input ``scan_in[3]`` reaches the scan input of ``l_y_q[1]`` with
++116.6 ps. Every stage fits one period.
 
-With the access stage's time, ``access_cycles = ceil(577.0 / 714) = 1``, and
+With the access stage's time, ``access_cycles = ceil(627.8 / 714) = 1``, and
 the four stages give 4 cycles from the address register to the lane input,
 the limit of the specification. The first two rows rest on the macro's
 typical-only view, derated by 10% (an access of 218 ps, 239.8 ps derated),
@@ -225,7 +226,7 @@ The cycle count is also held in simulation. The assertion
 partition testbench ``srsf_ru_tb`` and the top testbench ``srsf_tb``, which
 sign-off builds with Verilator, and Verilator evaluates concurrent
 assertions without further options. In sign-off's bench checks on the
-release build of 1.2 all 11 runs of ``srsf_ru_tb`` (run ``srsf_ru-final``)
+release build of 1.3 all 11 runs of ``srsf_ru_tb`` (run ``srsf_ru-final``)
 and all 12 runs of ``srsf_tb`` (run ``srsf_top-final``) passed, and none
 reported the assertion. The partition testbench also requires a fixed 15
 cycles from a pass's ``seq_last`` to its first energy, a latency that
