@@ -117,7 +117,9 @@ synchronized toggle qualifies them. Each direction is bounded with ``set_max_del
 -ignore_clock_latency`` at one ``core_clk`` period of the mode (714 ps in
 ``func``), well inside the two destination cycles of a synchronizer, and
 hold between the clocks is cut with ``set_false_path -hold``. No clock groups
-are declared, so no path between the clocks goes unbounded.
+are declared, so no path between the clocks goes unbounded. The status of a
+core reset rises four core cycles before the reset copies the acknowledge,
+and a bound of one period on both keeps that order at the fabric side.
 
 ``fabric_rst_n`` is timed against ``fabric_clk`` like the AHB inputs. The
 core sees a fabric reset only through a fabric register and a synchronizer,

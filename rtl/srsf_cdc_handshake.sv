@@ -92,8 +92,9 @@ module srsf_cdc_handshake (
   logic [31:0] held_rdata;
   logic        held_error;
 
-  // the request is tracked through a core reset, so that the acknowledge
-  // copied in reset is the live request.
+  // the request and the fabric side's reset are tracked through a core
+  // reset, so that the acknowledge copied in reset is the live request and
+  // is copied only after the status.
   srsf_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
@@ -109,7 +110,7 @@ module srsf_cdc_handshake (
     .RESET_VALUE (1'b0)
   ) u_fabric_reset_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (fabric_running),
     .q     (fabric_running_seen)
   );
@@ -134,6 +135,10 @@ module srsf_cdc_handshake (
       acknowledge <= request_seen;
     end
   end
+
+  // a copy made in a core reset follows the status by four cycles while the fabric runs
+  assert property (@(posedge core_clk)
+    !(copy_request && !core_rst_n && fabric_running && (request_seen != acknowledge)) || reset_age[3]);
 
   assign core_valid = core_rst_n && fabric_running_seen && (request_seen != acknowledge);
   assign core_address = held_address;
