@@ -58,7 +58,7 @@ CTS_SCRIPTS := flow/scripts/pre_cts.tcl flow/scripts/gate_clones.tcl flow/script
   flow/scripts/corners.tcl flow/scripts/partition_clocks.tcl
 GRT_SCRIPTS := flow/scripts/pre_grt.tcl flow/scripts/post_grt.tcl flow/scripts/vt_cap.tcl
 ROUTE_SCRIPTS := flow/scripts/check_route.py flow/scripts/export.tcl flow/scripts/report_routed.tcl
-ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/passthru_bus.tcl flow/scripts/vt_cap.tcl flow/scripts/corners.tcl
+ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/check_route.py flow/scripts/passthru_bus.tcl flow/scripts/vt_cap.tcl flow/scripts/corners.tcl
 GDS_SCRIPTS := flow/scripts/export.tcl flow/scripts/report_routed.tcl flow/scripts/corners.tcl flow/scripts/picture.tcl
 
 # settings that each stage reads; floorplan and placement take the rest
@@ -219,8 +219,11 @@ eco-$(2): route-$(2)
 	  -- $$(MAKE) --no-print-directory do-eco-$(2)
 
 do-eco-$(2):
+	rm -f $$($(1)_BUILD)/reports/asap7/$$($(1))/base/5_4_eco_drc.rpt
 	$$(call $(1)_ORFS,run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) \
 	  > $$($(1)_BUILD)/reports/eco.log 2>&1 || (tail -20 $$($(1)_BUILD)/reports/eco.log; exit 1)
+	$$(PYTHON) flow/scripts/check_route.py $$($(1)_BUILD)/reports/asap7/$$($(1))/base/5_4_eco_drc.rpt \
+	  --eco-log $$($(1)_BUILD)/reports/eco.log
 	cp $$($(1)_RESULTS)/5_4_eco.odb $$($(1)_RESULTS)/5_route.odb
 
 gds-$(2): eco-$(2)
@@ -362,6 +365,15 @@ check-fail:
 	  || { echo "check-fail: spare_report did not pass its good case"; exit 1; }
 	@$(call expect_fail,$(PYTHON) scripts/spare_report.py --def $(FAIL_CASES)/spares_bad.def --lef $(FAIL_CASES)/band_case.lef \
 	  $(foreach f,$(CELL_LEFS),--lef $(f)) --mix flow/spare_mix.csv --regions "band channel",FAIL. 4 problems,spare_report)
+	@$(call expect_fail,$(PYTHON) flow/scripts/check_route.py $(FAIL_CASES)/route_drc_bad.rpt,FAIL. 2 violations,check_route)
+	@$(call expect_fail,$(PYTHON) flow/scripts/check_route.py $(FAIL_CASES)/route_drc_bad.rpt \
+	  --eco-log $(FAIL_CASES)/eco_round.log,FAIL. 2 violations,check_route after an ECO round)
+	@$(call expect_fail,$(PYTHON) flow/scripts/check_route.py $(FAIL_CASES)/eco_drc_absent.rpt \
+	  --eco-log $(FAIL_CASES)/eco_round.log,No such file,check_route without the ECO's report)
+	@$(call expect_fail,$(PYTHON) flow/scripts/check_route.py $(FAIL_CASES)/eco_drc_absent.rpt \
+	  --eco-log $(FAIL_CASES)/eco_cut.log,neither ECO rounds,check_route on a cut ECO log)
+	@$(PYTHON) flow/scripts/check_route.py $(FAIL_CASES)/eco_drc_absent.rpt --eco-log $(FAIL_CASES)/eco_kept.log \
+	  | grep -q 'PASS, the ECO ran no round' || { echo "check-fail: check_route did not pass its good case"; exit 1; }
 	@echo "check-fail: every check failed on its bad input, as expected"
 include scripts.mk
 include ci.mk

@@ -72,7 +72,7 @@ A level is named ``ru`` or ``top`` in a target.
    * - ``congestion-map``
      - estimated routing demand and cell density of the placed top, as pictures (``CONGESTION_DEF``, ``CONGESTION_OUT``)
    * - ``check-fail``
-     - runs the withdrawn-macro, SLVT, floorplan, feed, band-unit, pin and spare checks on their bad inputs, and the spare check on its good one
+     - runs the withdrawn-macro, SLVT, floorplan, feed, band-unit, pin, spare and routing checks on their bad inputs, and the spare and ECO routing checks on their good ones
    * - ``views``, ``handoff-LEVEL``, ``check-views``, ``check-fail-views``
      - hand-off views and their checks (section Hand-off views)
    * - ``own-checks``, ``own-*``
@@ -84,9 +84,10 @@ A level is named ``ru`` or ``top`` in a target.
    * - ``versions``
      - prints the version of every tool
 
-The GDS stage also runs the withdrawn-macro, SLVT and pin checks on the
-level's final files, and the placement stage the pin check on the placed
-DEF. ``scripts/pin_file.py write`` wrote each level's pin file once, from the
+The routing stage fails on any violation in the router's report, and the
+ECO stage on any in the report of its last round, once it has run one. The
+GDS stage also runs the withdrawn-macro, SLVT and pin checks on the level's
+final files, and the placement stage the pin check on the placed DEF. ``scripts/pin_file.py write`` wrote each level's pin file once, from the
 final DEF of the 1.1 release build, and a pin moves only with a new file.
 
 .. list-table::
