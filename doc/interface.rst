@@ -136,14 +136,14 @@ address           name             access  reset           fields
 0x0004            FSTATUS          RO      1               bit 0: core in reset, as seen by the fabric side
 0x0008            STATUS           RO      0               bit 0 boundary valid; 1 commit pending;
                                                            2 bank 0 in use; 3 bank 1 in use; 4 sequence valid;
-                                                           5 correlator busy; 15:8 next symbol;
-                                                           23:16 last started symbol
+                                                           5 correlator busy (a symbol's passes are running);
+                                                           15:8 next symbol; 23:16 last started symbol
 0x000C            COMMIT           RW      0               write: 7:0 symbol ``C``, 8 bank ``B``;
                                                            read: 7:0 boundary symbol, 8 boundary bank,
                                                            16 boundary valid
 0x0010            LANES            RO      LANES           lanes per partition
 0x0014            SYMBOLS          RO      0               15:0 symbols started, saturating
-0x0018            SKIPPED          RO      0               15:0 symbols that no RU delivered, saturating
+0x0018            SKIPPED          RO      0               15:0 skips, one for each skip however many symbols it passes, saturating
 0x0020 + 16r      SHORT[r]         RO      0               15:0 short sections of RU ``r``, saturating
 0x0024 + 16r      LONG[r]          RO      0               15:0 long sections
 0x0028 + 16r      LATE[r]          RO      0               15:0 sections discarded as late
@@ -167,7 +167,9 @@ address           name             access  reset           fields
   + 4i                                                     (0 to 1023): 15:0 I, 31:16 Q
 ================  ===============  ======  ==============  ====================================================
 
-``b`` is 0 or 1. The counters are cleared by a core reset only. A write of a
+``b`` is 0 or 1. The counters are cleared by a core reset only. SHORT, LONG
+and LATE count within eight cycles of the section's tlast, SYMBOLS and
+MISSING at the symbol's start, and SKIPPED at the skip. A write of a
 value outside a field's range (RE_COUNT, UE_COUNT, WINDOW) is answered with
 ERROR and changes nothing. Bits that the table does not name read 0 and are
 ignored on write.

@@ -282,7 +282,8 @@ read path (4), the lane (12), energy out (8 for 8 lanes), spine and return
 stages (6), the energy sum (2), the sorter's compare and last insertion (2),
 the selection (4) and the header through the egress buffer (4), about 42
 cycles. The bound is then 64 + 6,528 + 42 = 6,634 cycles at full capacity,
-with the DU ready, and the top bench measures 6,633.
+with the DU ready and every RU delivering the symbol; a missing RU adds the
+wait until it is found missing. The top bench measures 6,633.
 
 Slice read path
 ~~~~~~~~~~~~~~~
@@ -312,7 +313,8 @@ clock           port            function                scan shift  uncertainty 
 ``fabric_clk``  ``fabric_clk``  1,428.57 ps (700 MHz)   10 ns       8 ps, 40 ps
 ==============  ==============  ======================  ==========  =========================
 
-The two clocks are asynchronous. There are two modes, ``func`` and ``shift``.
+The two clocks are asynchronous, at any phase, and may run at any periods no
+shorter than their function periods in the table. There are two modes, ``func`` and ``shift``.
 In ``func`` ``scan_en`` and ``scan_mode`` are 0, and in ``shift`` both are 1
 with both clocks at 100 MHz. Timing is signed off at SS (0.63 V, 100 C) and
 FF with 5% on-chip variation.
@@ -344,7 +346,8 @@ core alone        Stops all symbol processing, frees every slice, returns both b
                   core access with ERROR while it sees the core in reset.
 fabric alone      The core keeps running on its committed configuration. An access in flight is
                   abandoned as the interface chapter says, and the slave accepts an access in the
-                  first cycle after the reset ends.
+                  first cycle after the reset ends. A core access in the first cycle after the
+                  reset is served as usual; FSTATUS reads 1 in the first two cycles.
 both              As a core reset; the crossing starts idle.
 ================  =================================================================================
 
