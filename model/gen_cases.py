@@ -1066,6 +1066,39 @@ def case_powerup():
     return case
 
 
+def case_commit_early():
+    case = Case("commit_early", 26)
+    first = full_bank(case, n_re=32, ue_count=case.lane_count, mode=m.MODE_UNMERGED)
+    second = full_bank(case, comb=4, offset=2, n_re=24, ue_count=case.lane_count, mode=m.MODE_UNMERGED)
+    case.load_bank(0, first)
+    case.load_bank(1, second)
+
+    # before any header, a pending commit keeps both banks in use
+    case.commit(163, 1)
+    case.read(m.REG_STATUS, 0x0000000F)
+    case.write(m.reg_mode(0), m.MODE_MERGED, RESP_ERROR)
+    case.read(m.reg_bseq(0, 1), 0, 0, RESP_ERROR)
+    case.write(m.reg_bseq(0, 1), 0, RESP_ERROR)
+    case.write(m.reg_mode(1), m.MODE_MERGED, RESP_ERROR)
+    case.read(m.reg_mode(0), first.mode)
+    case.start_traffic()
+    for number, bank in ((162, first), (163, second)):
+        sections = sections_for(case, number, bank, ru_gains(case, bank, active=2))
+        send_all(case, sections)
+        case.symbol(number, sections)
+
+    # once the commit is over, bank 0 is the one that no header takes
+    case.wait_not_pending()
+    case.wait_bank_free(0)
+    case.read(m.reg_bseq(0, 1), m.pack_re(first.bseq[1]))
+    case.write(m.reg_mode(0), m.MODE_SELECTIVE)
+    case.regs[0].mode = m.MODE_SELECTIVE
+    case.check_bank(0)
+    case.finish()
+    case.write_files(limit=100000)
+    return case
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "combs": case_combs,
@@ -1079,6 +1112,7 @@ CASE_BUILDERS = {
     "fabric_reset": case_fabric_reset,
     "crossing": case_crossing,
     "powerup": case_powerup,
+    "commit_early": case_commit_early,
 }
 
 

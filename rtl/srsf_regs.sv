@@ -153,7 +153,7 @@ module srsf_regs
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       header_bank[b] = bound_valid ? (pending || (bound_bank == 1'(b))) : (b == 0);
-      in_use[b] = (header_seen && header_bank[b]) || (pending && (bound_bank == 1'(b)));
+      in_use[b] = (header_seen && header_bank[b]) || pending;
       for (int r = 0; r < RU_COUNT; r++) begin
         in_use[b] = in_use[b] || bank_busy[r][b];
       end
