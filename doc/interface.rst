@@ -200,6 +200,11 @@ case                                              outcome
 write or read of a bank in use (MODE to           ERROR; nothing changes. Reads of MODE to THRESHOLD are
 THRESHOLD, BSEQ)                                  always allowed; a BSEQ read of a set in use is ERROR,
                                                   because the table's macros are single-port
+write of the bank that new headers take, before   OKAY, or ERROR with nothing changed if a header was
+any header has been accepted                      accepted first. As for COMMIT, the top holds new headers
+                                                  back while it checks this and until the new value has
+                                                  reached the partitions (a BSEQ write until it is done),
+                                                  so every RU's header of a symbol sees the same settings
 COMMIT while a commit is pending                  ERROR
 COMMIT naming a bank in use                       ERROR
 COMMIT when a partition has already accepted a    ERROR. The top holds new headers back for the few cycles

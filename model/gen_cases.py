@@ -1066,6 +1066,79 @@ def case_powerup():
     return case
 
 
+def case_bank_race():
+    case = Case("bank_race", 25)
+    old = full_bank(case, n_re=16, ue_count=1, mode=m.MODE_UNMERGED, timeout=0)
+    entry = (-old.bseq[0][0], old.bseq[0][1])
+
+    def comb_word(bank):
+        return (1 if bank.comb == 4 else 0) | (bank.offset << 4)
+
+    def restart():
+        case.ahb.append("P 1 16 0")
+        case.poll(m.REG_FSTATUS, 0, 1)
+        case.reset_counters()
+        case.du.append("a")
+
+    # Every step issues the racing write a fabric cycle later. The offset
+    # trials also bring the headers a core cycle forward in between, so that
+    # the write steps over RU0's header one core cycle at a time. RU0's header
+    # comes three cycles ahead of the others'.
+    trials = [("offset", t // 2, t % 2) for t in range(24)]
+    trials += [("threshold", t, 0) for t in range(12)]
+    trials += [("sequence", t, 0) for t in range(12)]
+    for trial, (kind, wait, earlier) in enumerate(trials):
+        if trial:
+            restart()
+        for address, value in m.bank_writes(0, old):
+            case.write(address, value)
+        case.regs = [old.copy(), m.Bank(case.lane_count)]
+        new = old.copy()
+        if kind == "offset":
+            new.offset = 1
+            address, value, before = m.reg_comb(0), comb_word(new), comb_word(old)
+        elif kind == "threshold":
+            new.threshold[0] = 0
+            address, value, before = m.reg_threshold(0, 0), 0, old.threshold[0]
+        else:
+            new.bseq[0] = entry
+            address, value, before = m.reg_bseq(0, 0), m.pack_re(entry), m.pack_re(old.bseq[0])
+
+        number = (trial * 29 + 11) & 0xFF
+        go = case.flag()
+        case.ahb_set(go)
+        case.ahb.append(f"I {wait}")
+        case.access(1, address, value, 0, RESP_ANY, 2, 2)
+        answered = case.flag()
+        case.ahb_set(answered)
+        sections = sections_for(case, number, old, ru_gains(case, old, active=1, peak=6000.0))
+        for r in range(m.RU_COUNT):
+            case.ru[r].append(f"W {go}")
+            case.discard_section(r)
+            case.ru_idle(r, 21 - earlier if r == 0 else 24 - earlier)
+            case.send(r, sections[r])
+        taken = m.run_symbol(number, new, 0, sections, case.lane_count)
+        refused = m.run_symbol(number, old, 0, sections, case.lane_count)
+        case.du_wait(answered)
+        case.du.append("o 1")
+        case.expect_beats(taken.beats)
+        case.du.append("o 2")
+        case.expect_beats(refused.beats)
+        case.du.append("o 0")
+        done = case.flag()
+        case.du_set(done)
+        case.ahb_wait(done)
+        case.read(m.REG_SYMBOLS, 1)
+
+        # the table keeps its entries through a core reset and can be read until the next header
+        if kind == "sequence":
+            restart()
+        case.access(0, address, value, 0xFFFFFFFF, RESP_OKAY, 2, 16)
+        case.access(0, address, before, 0xFFFFFFFF, RESP_OKAY, 2, 32)
+    case.write_files(limit=400000)
+    return case
+
+
 def case_commit_early():
     case = Case("commit_early", 26)
     first = full_bank(case, n_re=32, ue_count=case.lane_count, mode=m.MODE_UNMERGED)
@@ -1112,6 +1185,7 @@ CASE_BUILDERS = {
     "fabric_reset": case_fabric_reset,
     "crossing": case_crossing,
     "powerup": case_powerup,
+    "bank_race": case_bank_race,
     "commit_early": case_commit_early,
 }
 

@@ -183,17 +183,27 @@ module srsf_regs
   logic        table_refused;
   logic        port_taken;
   logic [31:0] read_value;
+  logic        target_bank;
+  logic        write_held;
+  logic        judge;
 
   // a threshold access waits until the read port holds its address.
   assign start = (state == DECODE) && access_valid && (!is_threshold || port_taken);
   assign bank_access = is_scalar || is_ncs || is_threshold;
   assign commit_refused = pending || in_use[commit_bank];
   assign table_refused = in_use[byte_address[12]];
+  assign target_bank = is_bseq ? byte_address[12] : bank_select;
+  assign judge = (state == HOLD) && (hold_count == 3'd6);
+
+  // A write to the bank that headers take, while no header has been seen,
+  // waits behind the header hold like a commit. A header already on its way
+  // would otherwise take the bank before the write reaches the partitions.
+  assign write_held = request_write && header_bank[target_bank];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      bank_write[b] = start && request_write && bank_access && (bank_select == 1'(b))
-                      && !in_use[b] && range_ok;
+      bank_write[b] = ((start && !header_bank[b]) || judge) && request_write && bank_access
+                      && (bank_select == 1'(b)) && !in_use[b] && range_ok;
     end
   end
 
@@ -232,9 +242,18 @@ module srsf_regs
               error_q <= 1'b1;
             end else if (bank_access && request_write) begin
               error_q <= in_use[bank_select] || !range_ok;
+              if (!in_use[bank_select] && range_ok && write_held) begin
+                cfg_hold <= 1'b1;
+                hold_count <= '0;
+                state <= HOLD;
+              end
             end else if (is_bseq) begin
               if (table_refused) begin
                 error_q <= 1'b1;
+              end else if (write_held) begin
+                cfg_hold <= 1'b1;
+                hold_count <= '0;
+                state <= HOLD;
               end else begin
                 bseq_request <= 1'b1;
                 state <= TABLE;
@@ -257,19 +276,29 @@ module srsf_regs
         TABLE: begin
           if (bseq_done) begin
             rdata_q <= bseq_rdata;
+            cfg_hold <= 1'b0;
             state <= RESPOND;
           end
         end
         HOLD: begin
           // headers accepted before the hold reached the partitions are
-          // visible in sym_hdr_latest from the sixth cycle on
+          // visible in hdr_valid and hdr_latest from the sixth cycle on
           hold_count <= hold_count + 3'd1;
-          if (hold_count == 3'd6) begin
-            error_q <= commit_conflict;
+          if (judge) begin
+            error_q <= is_commit ? commit_conflict : in_use[target_bank];
           end
+
+          // A bank write is made when it is judged and the hold is released a
+          // cycle later. Both reach the header logic through the same register
+          // stages, so no header is let through ahead of the new value.
           if (hold_count == 3'd7) begin
-            cfg_hold <= 1'b0;
-            state <= RESPOND;
+            if (is_bseq && !error_q) begin
+              bseq_request <= 1'b1;
+              state <= TABLE;
+            end else begin
+              cfg_hold <= 1'b0;
+              state <= RESPOND;
+            end
           end
         end
         default: state <= IDLE;
@@ -290,7 +319,7 @@ module srsf_regs
   // boundary and pending commit
   logic commit_accept;
 
-  assign commit_accept = (state == HOLD) && (hold_count == 3'd6) && !commit_conflict;
+  assign commit_accept = judge && is_commit && !commit_conflict;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -657,6 +657,8 @@ module srsf_tb;
           response = read_int(fd_ahb);
           size = read_int(fd_ahb);
           options = read_int(fd_ahb);
+          // made only if the last racing access was answered OKAY (16) or ERROR (32)
+          if ((options[4] && !race_ok) || (options[5] && race_ok)) continue;
           if (options[3]) begin
             ahb_bus_hold <= 1'b1;
             fork
@@ -830,7 +832,7 @@ module srsf_tb;
     $display("symbols %0d, du beats %0d, ahb accesses %0d, longest decision window %0d (symbol %0d)",
              first_header.size(), du_beats, ahb_accesses, decision_max, decision_symbol);
     if (race_answers[0] + race_answers[1] > 0)
-      $display("racing commits: %0d OKAY, %0d ERROR", race_answers[0], race_answers[1]);
+      $display("racing accesses: %0d OKAY, %0d ERROR", race_answers[0], race_answers[1]);
   endtask
 
   initial begin
