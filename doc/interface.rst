@@ -77,7 +77,9 @@ The REs of a section are numbered ``i = 0, 1, ...`` in arrival order. The
 partition keeps RE ``i`` when ``i mod comb`` equals the configured offset
 (offset taken modulo comb) and numbers the kept REs ``n = 0, 1, ...``. A
 section of one header beat and no RE beat is not valid and is treated as a
-short section with no RE.
+short section with no RE. Its header beat carries ``tlast``. The
+specification (Slices and symbols) gives when that beat is accepted and when
+the section ends.
 
 DU egress format
 ----------------

@@ -236,6 +236,12 @@ core reset until the first header is accepted by any partition, whose symbol
 it then becomes (the lowest-numbered RU's, where several arrive in one cycle).
 After a symbol ``s`` starts, ``s + 1`` starts next.
 
+The ``tlast`` rule above has one exception. A header beat with ``tlast`` (a
+section with no RE) is accepted like any other header beat, and its slice
+stays in fill with its symbol until the rule lets the section end. The section
+then ends as it would at an accepted ``tlast`` beat, and ``tready`` stays low
+in between.
+
 The sequencer starts the next symbol ``s`` when every RU either holds a ready
 slice of ``s`` or is missing, at least one RU holds a ready slice, and the
 correlator can take it. RU ``r`` is missing when its slice in fill carries a

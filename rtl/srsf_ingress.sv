@@ -50,7 +50,8 @@ module srsf_ingress
     DISCARD,
     HEADER,
     BODY,
-    DROP
+    DROP,
+    CLOSE
   } port_state_t;
 
   port_state_t  port_state;
@@ -72,6 +73,8 @@ module srsf_ingress
   logic [2:0]   pending_headers;
   logic         header_ok_hold;
   logic         header_ok_taken;
+  logic         close_ready;
+  logic         close_end;
 
   // beat register
   logic         beat_clk;
@@ -102,7 +105,7 @@ module srsf_ingress
   logic [9:0]   kept_next;
   logic         long_now;
 
-  // tready waits on a tlast beat until the section may end. ready_last
+  // tready waits on the tlast of an RE beat until the section may end. ready_last
   // implies ready_other, so tready is a single gate after tlast. The logic
   // inside forms its own terms, so the port net drives the port alone.
   assign ru_axis_tready = ready_other & ~(ru_axis_tlast & ~ready_last);
@@ -123,7 +126,10 @@ module srsf_ingress
         port_on_other = DISCARD;
       end
       DISCARD: port_on_last = HEADER;
-      HEADER: port_on_other = BODY;
+      HEADER: begin
+        port_on_last = CLOSE;
+        port_on_other = BODY;
+      end
       BODY: begin
         port_on_last = HEADER;
         if (fill_kill) begin
@@ -132,6 +138,7 @@ module srsf_ingress
         end
       end
       DROP: port_on_last = HEADER;
+      CLOSE: if (close_ready) port_hold = HEADER;
       default: ;
     endcase
   end
@@ -152,10 +159,12 @@ module srsf_ingress
 
   // symbol of the section, or of a header beat waiting at the port
   always_comb begin
-    if (port_state == HEADER)
-      compare_next = ru_axis_tvalid & ~take_last;
-    else
-      compare_next = (port_state == BODY) & ~take_last;
+    case (port_state)
+      HEADER: compare_next = ru_axis_tvalid & ~take_last;
+      BODY: compare_next = ~take_last;
+      CLOSE: compare_next = ~close_ready;
+      default: compare_next = 1'b0;
+    endcase
   end
 
   always_ff @(posedge clk) begin
@@ -165,6 +174,8 @@ module srsf_ingress
       compare_valid <= 1'b0;
       ready_last <= 1'b0;
       ready_other <= 1'b0;
+      close_ready <= 1'b0;
+      close_end <= 1'b0;
     end else begin
       if (take_last) begin
         port_state <= port_on_last;
@@ -179,6 +190,10 @@ module srsf_ingress
       if (port_state == HEADER)
         section_sym <= ru_axis_tdata[7:0];
       compare_valid <= compare_next;
+
+      // a header alone ends a cycle after the tlast rule allows it, as a tlast beat would
+      close_ready <= (port_state == CLOSE) & ~close_ready & tlast_ok;
+      close_end <= close_ready;
     end
   end
 
@@ -297,29 +312,30 @@ module srsf_ingress
   end
 
   // end of a section
-  assign end_valid = beat_valid & beat_last;
+  assign end_valid = (beat_valid & beat_last & ~beat_header) | close_end;
+  assign end_slice = section_slice;
+  assign end_free = beat_late | section_killed | fill_kill | end_kill;
 
   always_comb begin
-    if (beat_header) begin
-      end_slice = free_slice;
+    if (close_end) begin
       end_filled = '0;
       end_short = 1'b1;
-      end_free = beat_late | end_kill;
     end else begin
-      end_slice = section_slice;
       end_filled = kept_next;
       end_short = kept_next < section_count;
-      end_free = beat_late | section_killed | fill_kill | end_kill;
     end
     event_late = end_valid & end_free;
     event_short = end_valid & ~end_free & end_short;
-    event_long = end_valid & ~end_free & ~beat_header & (section_long | long_now);
+    event_long = end_valid & ~end_free & ~close_end & (section_long | long_now);
   end
 
   // tlast and header beats pass only as the rules allow, and a header always finds a free slice
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(ru_axis_tready && ru_axis_tlast && (port_state == HEADER || port_state == BODY))
+    !(ru_axis_tready && ru_axis_tlast && port_state == BODY)
     || $past(compare_valid && (section_late || section_next)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !close_ready || $past(port_state == CLOSE && compare_valid && (section_late || section_next)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(ru_axis_tready && port_state == CLOSE));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(ru_axis_tready && port_state == HEADER) || !$past(header_hold));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !alloc_valid || |(~slice_used));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !ready_last || ready_other);
@@ -329,8 +345,9 @@ module srsf_ingress
                                              input logic end_room);
     case (next)
       RESET: return 2'b00;
-      HEADER: return {header_room & end_room, header_room};
+      HEADER: return {header_room, header_room};
       BODY: return {end_room, 1'b1};
+      CLOSE: return 2'b00;
       default: return 2'b11;
     endcase
   endfunction

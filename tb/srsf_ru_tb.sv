@@ -732,6 +732,8 @@ module srsf_ru_tb;
   int e_section [32];
   int unsigned e_deadline [32];
   int e_count = 0;
+  logic close_open = 1'b0;
+  int close_section = 0;
   logic sym_next_valid_last = 1'b0;
   logic [7:0] sym_next_last = '0;
 
@@ -757,11 +759,16 @@ module srsf_ru_tb;
 
   always @(posedge core_clk) begin
     int unsigned flags;
+    int unsigned close_flags;
     int slot;
+    int close_kind;
     logic handshake;
     logic late_now;
     logic next_now;
+    logic close_late;
+    logic close_next;
     logic [7:0] symbol;
+    logic [7:0] close_symbol;
     logic expected_bank;
     logic [1:0] busy;
     logic ready_found;
@@ -787,6 +794,7 @@ module srsf_ru_tb;
         m_state[i] = FREE;
       m_hdr_valid = 1'b0;
       e_count = 0;
+      close_open = 1'b0;
       refused = 0;
       last_change = cycle;
       run_since = cycle;
@@ -810,7 +818,7 @@ module srsf_ru_tb;
       if (ru_axis_tvalid && !beat_flush) begin
         if (beat_header && !handshake)
           header_stalls++;
-        if (ru_axis_tlast && !handshake)
+        if (ru_axis_tlast && !beat_header && !handshake)
           tlast_stalls++;
         if (beat_header && handshake) begin
           if (hold_low_history == '0)
@@ -818,7 +826,7 @@ module srsf_ru_tb;
           if (slots_used() >= SLICES)
             fail($sformatf("header of symbol %0d accepted with no free slice", symbol));
         end
-        if (ru_axis_tlast && handshake) begin
+        if (ru_axis_tlast && !beat_header && handshake) begin
           if (flags[F_RACE]) begin
             if (late_history == '0 && next_history == '0)
               fail($sformatf("tlast of symbol %0d accepted while it is neither late nor next", symbol));
@@ -840,9 +848,9 @@ module srsf_ru_tb;
         if (!beat_header && !ru_axis_tlast && !handshake)
           fail($sformatf("RE beat of symbol %0d refused in mid-section", symbol));
 
-        // a beat that may be taken must be taken
-        if (!handshake && ((beat_header && !cfg_hold && slots_used() < SLICES) || !beat_header)
-            && (!ru_axis_tlast || (flags[F_LATE] ? late_now : next_now)))
+        // a beat that may be taken must be taken, a header alone like any header
+        if (!handshake && (beat_header ? !cfg_hold && slots_used() < SLICES && !close_open
+                                       : !ru_axis_tlast || (flags[F_LATE] ? late_now : next_now)))
           refused++;
         else
           refused = 0;
@@ -855,6 +863,41 @@ module srsf_ru_tb;
           fail("beat after reset not discarded");
       end else
         refused = 0;
+
+      // A header alone ends once its symbol is late, or next with the window open, or once a
+      // start without this RU has freed its slice. Its event is due from then on, so an end
+      // that the rules do not yet allow shows as an unexpected event. Racing a start, it may
+      // end either way.
+      if (close_open) begin
+        close_symbol = sec(close_section, S_SYMBOL);
+        close_flags = sec(close_section, S_FLAGS);
+        close_late = sym_started_valid && sym_at_or_after(sym_started, close_symbol);
+        close_next = sym_next_valid && sym_next == close_symbol && sym_window;
+        slot = find_slot(FILL, close_symbol);
+        if (slot < 0 || close_late || close_next) begin
+          if (close_flags[F_RACE])
+            close_kind = 3;
+          else if (slot >= 0 && close_next && !close_late) begin
+            close_kind = 0;
+            if (close_flags[F_LATE])
+              fail($sformatf("bench: header alone of symbol %0d is next but its vectors say late",
+                             close_symbol));
+          end else begin
+            close_kind = 2;
+            if (!close_flags[F_LATE])
+              fail($sformatf("bench: header alone of symbol %0d is late but its vectors say it is not",
+                             close_symbol));
+          end
+          if (slot >= 0)
+            m_state[slot] = close_next && !close_late ? READY : FREE;
+          e_kind[e_count] = close_kind;
+          e_section[e_count] = close_section;
+          e_deadline[e_count] = cycle + EVENT_WINDOW;
+          e_count++;
+          close_open = 1'b0;
+          last_change = cycle;
+        end
+      end
 
       // slices
       if (handshake && !beat_flush && beat_header) begin
@@ -875,21 +918,25 @@ module srsf_ru_tb;
         m_hdr_valid = 1'b1;
         m_hdr_latest = symbol;
         for (int kind = 0; kind < 3; kind++)
-          if (!flags[F_RACE] && flags[kind == 0 ? F_SHORT : kind == 1 ? F_LONG : F_LATE]) begin
+          if (!flags[F_RACE] && !ru_axis_tlast
+              && flags[kind == 0 ? F_SHORT : kind == 1 ? F_LONG : F_LATE]) begin
             e_kind[e_count] = kind;
             e_section[e_count] = beat_section;
             e_deadline[e_count] = 0;
             e_count++;
           end
+        if (ru_axis_tlast) begin
+          close_open = 1'b1;
+          close_section = beat_section;
+        end
         last_change = cycle;
       end
-      if (handshake && !beat_flush && ru_axis_tlast) begin
+      if (handshake && !beat_flush && ru_axis_tlast && !beat_header) begin
         slot = find_slot(FILL, symbol);
 
-        // a section racing its start is late once the start has been given, else it ends as
-        // usual, which for a header alone is short
-        if (flags[F_RACE] && (late_now || beat_header)) begin
-          e_kind[e_count] = late_now ? 2 : 0;
+        // a section racing its start is late once the start has been given, else it ends as usual
+        if (flags[F_RACE] && late_now) begin
+          e_kind[e_count] = 2;
           e_section[e_count] = beat_section;
           e_deadline[e_count] = 0;
           e_count++;
@@ -945,11 +992,14 @@ module srsf_ru_tb;
         if (sym_event[kind] === 1'b1) begin
           slot = -1;
           for (int i = e_count - 1; i >= 0; i--)
-            if (e_kind[i] == kind)
+            if (e_kind[i] == kind || (e_kind[i] == 3 && kind != 1))
               slot = i;
           if (slot < 0)
             fail($sformatf("unexpected %s event", kind == 0 ? "short" : kind == 1 ? "long" : "late"));
           else begin
+            if (e_kind[slot] == 3)
+              $display("cycle %0d: header alone of symbol %0d racing its start ended %s", cycle,
+                       sec(e_section[slot], S_SYMBOL), kind == 0 ? string'("short") : string'("late"));
             for (int i = slot; i < e_count - 1; i++) begin
               e_kind[i] = e_kind[i + 1];
               e_section[i] = e_section[i + 1];
@@ -960,7 +1010,8 @@ module srsf_ru_tb;
         end
       if (e_count > 0 && e_deadline[0] != 0 && cycle > e_deadline[0]) begin
         fail($sformatf("no %s event for the section of symbol %0d",
-                       e_kind[0] == 0 ? "short" : e_kind[0] == 1 ? "long" : "late",
+                       e_kind[0] == 0 ? "short" : e_kind[0] == 1 ? "long" : e_kind[0] == 2 ? "late"
+                       : "short or late",
                        sec(e_section[0], S_SYMBOL)));
         for (int i = 0; i < e_count - 1; i++) begin
           e_kind[i] = e_kind[i + 1];
@@ -1018,7 +1069,7 @@ module srsf_ru_tb;
       model_state_q[i] <= m_state[i];
       model_sym_q[i] <= m_sym[i];
     end
-    events_open <= e_count;
+    events_open <= e_count + int'(close_open);
   end
 
   // energies
