@@ -1169,6 +1169,47 @@ def case_commit_early():
     case.check_bank(0)
     case.finish()
     case.write_files(limit=100000)
+def case_header_only():
+    case = Case("header_only", 25)
+    bank = full_bank(case, n_re=8, ue_count=1, mode=m.MODE_UNMERGED, timeout=0)
+    case.load_bank(0, bank)
+    case.start_traffic()
+
+    # RU0's header alone of 88 makes it missing for 87, then its section of 88 is short
+    first = sections_for(case, 86, bank, ru_gains(case, bank, active=2))
+    second = sections_for(case, 87, bank, ru_gains(case, bank, active=2))
+    third = sections_for(case, 88, bank, ru_gains(case, bank, active=2))
+    second[0] = None
+    third[0] = m.Section(88, 0x88000000, [])
+    for sections in (first, second, third):
+        send_all(case, sections)
+    case.symbol(86, first)
+    case.symbol(87, second)
+    case.symbol(88, third)
+    case.finish()
+
+    # after a core reset every RU's first section is a header alone, which names the next symbol
+    for number, timeout in ((200, 0), (30, 100)):
+        case.ahb.append("P 1 16 0")
+        case.poll(m.REG_FSTATUS, 0, 1)
+        case.regs = [m.Bank(case.lane_count), m.Bank(case.lane_count)]
+        case.boundary = None
+        case.reset_counters()
+        case.last_result = None
+        case.last_started = None
+        case.du.append("a")
+        bank = bank.copy()
+        bank.timeout = timeout
+        case.load_bank(0, bank)
+        case.start_traffic()
+        alone = [m.Section(number, 0xA0000000 + number * 16 + r, []) for r in range(m.RU_COUNT)]
+        full = sections_for(case, number + 1, bank, ru_gains(case, bank, active=2))
+        send_all(case, alone)
+        send_all(case, full)
+        case.symbol(number, alone)
+        case.symbol(number + 1, full)
+        case.finish()
+    case.write_files(limit=20000)
     return case
 
 
@@ -1187,6 +1228,7 @@ CASE_BUILDERS = {
     "powerup": case_powerup,
     "bank_race": case_bank_race,
     "commit_early": case_commit_early,
+    "header_only": case_header_only,
 }
 
 

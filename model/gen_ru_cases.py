@@ -732,8 +732,46 @@ def case_window():
     return case
 
 
+def case_header_only():
+    case = Case("header_only", 21, ingress_gap=0, hold_gap=0)
+    case.flush(3)
+    case.cfg_write(0, 2, 0, 8)
+
+    # the first header after reset comes alone, names the symbol that starts next and ends short
+    case.section(150, [])
+    case.exact(151)
+    case.start(150, 8, 4, 8)
+    case.start(151, 8, 4, 8)
+
+    # a header alone of a later symbol fills a slice at once, so 153 starts without this RU
+    case.exact(152)
+    case.section(154, [])
+    case.exact(155)
+    case.start(152, 8, 4, 8)
+    case.start(153, 8, 4, 8, present=False, fill_later=True)
+    case.start(154, 8, 4, 8)
+    case.start(155, 8, 4, 8)
+
+    # a header alone still in fill when its symbol starts without this RU behind a long one
+    case.exact(156)
+    case.section(157, [], absent_beat=0, race=-1)
+    case.exact(158)
+    case.start(156, 64, 4, 8)
+    case.start(157, 8, 4, 8, present=False, sync=True)
+    case.start(158, 8, 4, 8)
+
+    # a core reset inside a section, and a header alone first again
+    case.exact(159, wait=case.started(), reset_beat=2)
+    case.cfg_write(0, 2, 0, 8)
+    case.section(40, [])
+    case.exact(41)
+    case.start(40, 8, 4, 8)
+    case.start(41, 8, 4, 8)
+    return case
+
+
 BUILDERS = [case_workload, case_comb2, case_comb4, case_small, case_shifts, case_saturate, case_sections,
-            case_late, case_handshake, case_reset, case_window]
+            case_late, case_handshake, case_reset, case_window, case_header_only]
 
 
 def main():

@@ -279,6 +279,7 @@ module srsf_tb;
   // ru ingress
   bit ru_fire [4];
   int ru_attr [4];
+  longint ru_offered [4];
   longint ingress_last [256];
   bit ingress_seen [256];
 
@@ -309,6 +310,7 @@ module srsf_tb;
     ru_tlast[r] <= last;
     ru_attr[r] <= attr;
     offered = cycle;
+    ru_offered[r] = offered;
     reset_before = core_reset_cycle;
     do @(negedge core_clk); while (!ru_fire[r]);
     ru_tvalid[r] <= 1'b0;
@@ -800,9 +802,17 @@ module srsf_tb;
   endtask
 
   // watchdog
+  task automatic report_waiting();
+    for (int r = 0; r < 4; r++)
+      if (ru_tvalid[r] && ru_tready[r] !== 1'b1)
+        $display("ru%0d beat of symbol %0d with tlast %b offered at cycle %0d, tready still low",
+                 r, ru_attr[r], ru_tlast[r], ru_offered[r]);
+  endtask
+
   initial begin
     forever begin
       @(negedge core_clk);
+      if (cycle > cycle_limit || cycle - last_progress > 60000) report_waiting();
       if (cycle > cycle_limit) fail($sformatf("watchdog: run passed %0d cycles", cycle_limit));
       if (cycle - last_progress > 60000) fail("watchdog: no beat or access for 60000 cycles");
     end
