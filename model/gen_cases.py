@@ -183,6 +183,17 @@ class Case:
             self.discard_section(r)
         return go
 
+    def core_reset(self):
+        """A core reset from the AHB side, and the state that it clears."""
+        self.ahb.append("P 1 16 0")
+        self.poll(m.REG_FSTATUS, 0, 1)
+        self.regs = [m.Bank(self.lane_count), m.Bank(self.lane_count)]
+        self.boundary = None
+        self.reset_counters()
+        self.last_result = None
+        self.last_started = None
+        self.du.append("a")
+
     def ru_wait(self, flag, rus=range(m.RU_COUNT)):
         for r in rus:
             self.ru[r].append(f"W {flag}")
@@ -1210,6 +1221,41 @@ def case_header_only():
         case.symbol(number + 1, full)
         case.finish()
     case.write_files(limit=20000)
+def wait_started(case, number, limit=400):
+    """STATUS shows number as the last started symbol within about 7,000 cycles."""
+    case.poll(m.REG_STATUS, 0x10 | (number & 0xFF) << 16, 0x00FF0010, limit)
+
+
+def skip_after(case, bank, first, target):
+    """first starts and leaves, then every RU sends target at once and the symbols between
+    are skipped."""
+    sections = sections_for(case, first, bank, ru_gains(case, bank, active=1))
+    send_all(case, sections)
+    case.symbol(first, sections)
+    left = case.flag()
+    case.du_set(left)
+    case.ru_wait(left)
+    sections = sections_for(case, target, bank, ru_gains(case, bank, active=1))
+    send_all(case, sections)
+    case.skipped += (target - first - 1) & 0xFF
+    case.symbol(target, sections)
+    wait_started(case, target)
+
+
+def case_skip_late(parts=("low", "high")):
+    """Every RU sends the symbol after next in one cycle, so that one symbol is skipped, below
+    128 and then from 128 on after a core reset."""
+    case = Case("skip_late", 25)
+    plans = {"low": (11, 13), "high": (212, 214)}
+    for k, part in enumerate(parts):
+        if k:
+            case.core_reset()
+        bank = full_bank(case, n_re=8, ue_count=1, mode=m.MODE_UNMERGED, timeout=0)
+        case.load_bank(0, bank)
+        case.start_traffic()
+        skip_after(case, bank, *plans[part])
+        case.finish()
+    case.write_files(limit=100000)
     return case
 
 
@@ -1229,6 +1275,7 @@ CASE_BUILDERS = {
     "bank_race": case_bank_race,
     "commit_early": case_commit_early,
     "header_only": case_header_only,
+    "skip_late": case_skip_late,
 }
 
 

@@ -109,8 +109,11 @@ module srsf_corr_seq
 
   // terms that compare with the next symbol are registered, the skip
   // target twice. they are stale for two cycles after the next symbol
-  // changes, which the settle time covers.
+  // changes, which the settle time covers. the skip itself waits for
+  // every_later, which comes from the same fill state as skip_sym, because
+  // the settle time does not cover a change of the fill state.
   logic [3:0]  later_now;
+  logic        every_later;
   logic [7:0]  distance [RU_COUNT];
   logic [7:0]  fill_held [RU_COUNT];
   logic        low_pick;
@@ -141,9 +144,11 @@ module srsf_corr_seq
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       later <= '0;
+      every_later <= 1'b0;
       timeout_hit <= 1'b0;
     end else begin
       later <= later_now;
+      every_later <= &later;
       timeout_hit <= (cfg_timeout[symbol_bank] != 16'd0) && (timer >= cfg_timeout[symbol_bank]);
     end
   end
@@ -171,7 +176,14 @@ module srsf_corr_seq
   assign complete = next_valid && settled && ready_any && (&(ready | missing));
   assign can_take = !running || (remaining == 13'd1);
   assign start = complete && can_take && (slots_used != 3'd4);
-  assign skip = next_valid && settled && !ready_any && (&later);
+  assign skip = next_valid && settled && !ready_any && every_later;
+
+  // a skip goes to the earliest symbol in fill, which is later than the next one
+  for (genvar r = 0; r < RU_COUNT; r++) begin : g_skip_target
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !skip || (skip_sym != next_sym && sym_at_or_after(skip_sym, next_sym)
+                && distance[r] >= 8'(skip_sym - next_sym)));
+  end
 
   // timeout runs from the first ready slice of the next symbol
   always_ff @(posedge clk) begin
