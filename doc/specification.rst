@@ -223,17 +223,18 @@ An ingress section needs a free slice for its header beat. Its beats are then
 accepted one a cycle until the beat with ``tlast``. That beat is accepted only
 when
 
-* the section is late: a symbol has started since reset and the section's
-  symbol is at or before the last started one; its slice is freed, it is
-  counted once as late (never as short or long) and it takes no further
+* the section is late: the symbol that starts next is known and the
+  section's symbol is before it, or a symbol has started since reset and the
+  section's symbol is at or before the last started one; its slice is freed,
+  it is counted once as late (never as short or long) and it takes no further
   part; or
 * the section's symbol is the one that starts next (``sym_next``) and the start
   window is open.
 
 Otherwise ``tready`` stays low on that beat. A header beat is not accepted
 while ``cfg_hold`` is high. The symbol that starts next is unknown after a
-core reset until the first header is accepted by any partition, whose symbol
-it then becomes (the lowest-numbered RU's, where several arrive in one cycle).
+core reset until the first header is accepted by any partition. It then
+becomes the earliest of the symbols whose headers are accepted in that cycle.
 After a symbol ``s`` starts, ``s + 1`` starts next.
 
 The ``tlast`` rule above has one exception. A header beat with ``tlast`` (a

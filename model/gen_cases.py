@@ -1259,6 +1259,79 @@ def case_skip_late(parts=("low", "high")):
     return case
 
 
+def lagging_ru(case, bank):
+    """RU0's header of 111 names the next symbol, then RU1 sends 109 and 110, which are late."""
+    named = case.flag()
+    case.start_traffic()
+    gains = ru_gains(case, bank, active=1)
+    lagging = [case.section(1, number, bank, gains) for number in (109, 110)]
+    ahead = [sections_for(case, number, bank, gains) for number in (111, 112)]
+    case.send(0, ahead[0][0], pause_after=0, pause_flag=BOOT_FLAG, paused_flag=named)
+    case.ru_wait(named, rus=(1, 2, 3))
+    case.ru_idle(1, 20)
+    for section in lagging:
+        assert m.section_late(section.symbol, 111)
+        case.send(1, section, attr=-1)
+        case.late[1] += 1
+    for r in (1, 2, 3):
+        case.send(r, ahead[0][r])
+    send_all(case, ahead[1])
+    case.symbol(111, ahead[0])
+    case.symbol(112, ahead[1])
+    wait_started(case, 112)
+
+
+def missing_first(case, bank, delay=0):
+    """RU0 leaves out 39 after a reset. RU1 to RU3 send their first headers delay cycles after
+    RU0's, so that 39 starts without RU0 when all four arrive in one cycle and is late otherwise."""
+    case.start_traffic()
+    together = case.flag()
+    case.ahb.append("I 20")
+    case.ahb_set(together)
+    case.ru_wait(together)
+    gains = ru_gains(case, bank, active=1)
+    symbols = {number: sections_for(case, number, bank, gains) for number in (39, 40, 41)}
+    first = m.first_next_symbol([40] + [None if delay else 39] * 3)
+    late = m.section_late(39, first)
+    case.send(0, symbols[40][0])
+
+    # a discarded section ends as soon as it is offered, so the late ones wait for the next symbol
+    known = BOOT_FLAG
+    if late:
+        known = case.flag()
+        case.poll(m.REG_STATUS, 0x10 | first << 8, 0x0000FF10)
+        case.ahb_set(known)
+    for r in (1, 2, 3):
+        case.send(r, symbols[39][r], gap=delay, attr=-1 if late else None, pause_after=0,
+                  pause_flag=known)
+        case.late[r] += late
+        case.send(r, symbols[40][r])
+    send_all(case, symbols[41])
+    if not late:
+        case.symbol(39, [None] + symbols[39][1:])
+    case.symbol(40, symbols[40])
+    case.symbol(41, symbols[41])
+    wait_started(case, 41)
+
+
+def case_first_symbol(parts=("lag", "missing", "behind")):
+    """With no timeout, an RU that lags after a reset, and RU0 leaving out the first symbol
+    after a core reset, hold up nothing. The first headers that arrive a cycle after RU0's
+    are late."""
+    case = Case("first_symbol", 26)
+    plans = {"lag": lagging_ru, "missing": missing_first,
+             "behind": lambda case, bank: missing_first(case, bank, delay=1)}
+    for k, part in enumerate(parts):
+        if k:
+            case.core_reset()
+        bank = full_bank(case, n_re=8, ue_count=1, mode=m.MODE_UNMERGED, timeout=0)
+        case.load_bank(0, bank)
+        plans[part](case, bank)
+        case.finish()
+    case.write_files(limit=100000)
+    return case
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "combs": case_combs,
@@ -1276,6 +1349,7 @@ CASE_BUILDERS = {
     "commit_early": case_commit_early,
     "header_only": case_header_only,
     "skip_late": case_skip_late,
+    "first_symbol": case_first_symbol,
 }
 
 

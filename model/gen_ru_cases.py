@@ -91,6 +91,7 @@ class Case:
         self.used = set()
         self.pending = {}
         self.epoch = 0
+        self.named_next = None
         self.reset_state()
 
     # top state after a core reset
@@ -134,6 +135,10 @@ class Case:
 
     def commit(self, start, bank):
         self.pending["commit"] = (start & 0xFF, bank)
+
+    def name_next(self, symbol):
+        """Another RU's header names the next symbol before this RU's first header."""
+        self.named_next = symbol & 0xFF
 
     # ingress sections
 
@@ -311,7 +316,8 @@ class Case:
         setup = [MAGIC, self.lane_count, len(self.sections), len(self.symbols),
                  self.ingress_gap, self.hold_gap, self.watchdog, self.probe_symbol(),
                  len(self.beats), len(self.base), len(self.ncs), len(self.energy), len(self.hold),
-                 1 if self.back_to_back else 0]
+                 1 if self.back_to_back else 0,
+                 0 if self.named_next is None else 0x100 | self.named_next]
         write_words(folder / "setup.hex", [setup + [0] * (RECORD_WORDS - len(setup))], 8)
         rows = []
         for s in self.sections:
@@ -770,8 +776,23 @@ def case_header_only():
     return case
 
 
+def case_before_next():
+    case = Case("before_next", 21, ingress_gap=2, hold_gap=0)
+    case.flush(3)
+    case.cfg_write(0, 2, 0, 16)
+
+    # this RU lags: another RU's header has named 111, so 109 and 110 end as late before any
+    # symbol has started
+    case.name_next(111)
+    for symbol in (109, 110, 111, 112):
+        case.exact(symbol, late=model.section_late(symbol, case.named_next))
+    case.start(111, 8, 4, 8)
+    case.start(112, 8, 4, 8)
+    return case
+
+
 BUILDERS = [case_workload, case_comb2, case_comb4, case_small, case_shifts, case_saturate, case_sections,
-            case_late, case_handshake, case_reset, case_window, case_header_only]
+            case_late, case_handshake, case_reset, case_window, case_before_next, case_header_only]
 
 
 def main():

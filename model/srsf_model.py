@@ -51,6 +51,29 @@ def sym_at_or_after(a, b):
     return ((a - b) & 0xFF) < 128
 
 
+def first_next_symbol(headers):
+    """The symbol that starts first after a reset, from the headers accepted in the first cycle
+    that has any (each RU's symbol, None where there is none): the earliest, in pairs of RUs,
+    the lower RU on a tie."""
+    def earlier(high, low):
+        if high is None:
+            return low
+        if low is None or not sym_at_or_after(high, low):
+            return high
+        return low
+    return earlier(earlier(headers[3], headers[2]), earlier(headers[1], headers[0]))
+
+
+def section_late(symbol, next_symbol, started=None):
+    """A section is late when its symbol is before the next one, or at or before the last
+    started one. next_symbol is None before the first header, started before the first start."""
+    if next_symbol is None:
+        return False
+    if not sym_at_or_after(symbol, next_symbol):
+        return True
+    return started is not None and sym_at_or_after(started, symbol)
+
+
 # decimation
 
 def decimate(res_in, comb, offset, n_re):

@@ -20,6 +20,23 @@ def test_lanes_from_package():
     assert 3 <= m.lanes() <= 10
 
 
+# symbol order
+
+def test_first_next_symbol_is_the_earliest():
+    assert m.first_next_symbol([40, 39, 39, 39]) == 39
+    assert m.first_next_symbol([None, 12, None, 10]) == 10
+    assert m.first_next_symbol([1, None, 255, None]) == 255
+    assert m.first_next_symbol([7, 7, 7, 7]) == 7
+
+
+def test_section_late_before_the_next_symbol():
+    assert not m.section_late(109, None)
+    assert m.section_late(109, 111) and m.section_late(110, 111)
+    assert not m.section_late(111, 111) and not m.section_late(112, 111)
+    assert m.section_late(255, 0) and not m.section_late(0, 255)
+    assert m.section_late(212, 214, 212) and not m.section_late(215, 214, 212)
+
+
 # decimation
 
 def test_decimate_comb2_offset_modulo():

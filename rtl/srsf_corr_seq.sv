@@ -160,15 +160,50 @@ module srsf_corr_seq
 
   always_comb begin
     first_ready = 2'd0;
-    first_header = 2'd0;
     for (int r = RU_COUNT - 1; r >= 0; r--) begin
       if (ready[r]) begin
         first_ready = 2'(r);
       end
-      if (hdr_valid[r]) begin
-        first_header = 2'(r);
+    end
+  end
+
+  // earliest of the first headers, the lower RU on a tie. the six
+  // comparisons are registered and the pick follows a cycle later from the
+  // same header registers, which hold still until the partitions learn the
+  // next symbol, because no section can end before that.
+  function automatic logic goes_first(input logic valid_a, input logic [7:0] sym_a,
+                                      input logic valid_b, input logic [7:0] sym_b);
+    return valid_a && (!valid_b || !sym_at_or_after(sym_a, sym_b));
+  endfunction
+
+  logic            header_seen;
+  logic            pick_low;
+  logic            pick_high;
+  logic [1:0][1:0] high_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_seen <= 1'b0;
+    end else begin
+      header_seen <= header_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_low <= goes_first(hdr_valid[1], hdr_latest[1], hdr_valid[0], hdr_latest[0]);
+    pick_high <= goes_first(hdr_valid[3], hdr_latest[3], hdr_valid[2], hdr_latest[2]);
+    for (int h = 0; h < 2; h++) begin
+      for (int l = 0; l < 2; l++) begin
+        high_first[h][l] <= goes_first(hdr_valid[2 + h], hdr_latest[2 + h], hdr_valid[l], hdr_latest[l]);
       end
     end
+  end
+
+  assign first_header = high_first[pick_high][pick_low] ? {1'b1, pick_high} : {1'b0, pick_low};
+
+  for (genvar r = 0; r < RU_COUNT; r++) begin : g_first_header
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !(!next_valid && header_seen && $past(hdr_valid[r])) || hdr_latest[r] == $past(hdr_latest[r]));
   end
 
   assign symbol_bank = ready_bank[first_ready];
@@ -205,7 +240,7 @@ module srsf_corr_seq
       if (!settled) begin
         settle <= settle - 3'd1;
       end
-      if (!next_valid && header_any) begin
+      if (!next_valid && header_seen) begin
         next_valid <= 1'b1;
         next_sym <= hdr_latest[first_header];
         settle <= SETTLE;

@@ -128,8 +128,10 @@ module srsf_ru_ctrl
     end
   end
 
-  // tlast of a section: late, or the symbol that starts next while the window is open
-  assign section_late = started_valid & sym_at_or_after(started_sym, section_sym);
+  // tlast of a section: late (before the next symbol, or at or before the last started
+  // one), or the symbol that starts next while the window is open
+  assign section_late = (next_valid & ~sym_at_or_after(section_sym, next_sym))
+                      | (started_valid & sym_at_or_after(started_sym, section_sym));
   assign section_next = next_valid & (next_sym == section_sym) & window_open;
 
   // bank of a header

@@ -15,7 +15,9 @@ gds = "build/srsf_top/final.gds"
 [[extra_bench]]
 top = "srsf_tb"
 files = ["tb/srsf_tb.sv"]
-plusargs = ["+test=saturate +seed=13", "+test=collide +seed=14", "+test=skip_late +seed=15", "+test=header_only +seed=17", "+test=bank_race +seed=18", "+test=commit_early +seed=19"]
+plusargs = ["+test=saturate +seed=13", "+test=collide +seed=14", "+test=skip_late +seed=15",
+            "+test=first_symbol +seed=16", "+test=header_only +seed=17", "+test=bank_race +seed=18",
+            "+test=commit_early +seed=19"]
 
 [[macro]]
 name = "fakeram_256x64"

@@ -238,6 +238,8 @@ module srsf_ru_tb;
   int unsigned watchdog = 0;
   logic [7:0] probe_symbol = '0;
   logic back_to_back = 1'b0;
+  logic named_valid = 1'b0;
+  logic [7:0] named_next = '0;
 
   function automatic int unsigned sec(input int index, input int word);
     return section_mem[index * RECORD + word];
@@ -349,6 +351,8 @@ module srsf_ru_tb;
     watchdog = setup_mem[6];
     probe_symbol = setup_mem[7][7:0];
     back_to_back = setup_mem[13][0];
+    named_valid = setup_mem[14][8];
+    named_next = setup_mem[14][7:0];
     if (section_count > SECTIONS_MAX || symbol_count > SYMBOLS_MAX || setup_mem[8] > BEATS_MAX
         || setup_mem[9] > BASE_MAX || setup_mem[10] > NCS_MAX || setup_mem[11] > ENERGY_MAX
         || setup_mem[12] > HOLD_MAX) begin
@@ -611,7 +615,10 @@ module srsf_ru_tb;
       seq_running = 1'b0;
       seq_started_once = 1'b0;
       seq_next = first_record(epoch);
-      sym_next_valid <= 1'b0;
+      // another RU's header may have named the next symbol before this RU's first one
+      sym_next_valid <= named_valid;
+      if (named_valid)
+        sym_next <= named_next;
       sym_started_valid <= 1'b0;
       sym_window <= 1'b0;
     end else begin
@@ -809,7 +816,8 @@ module srsf_ru_tb;
         fail("unknown control output");
 
       // eligibility of the beat on the port over the last SKEW cycles
-      late_now = sym_started_valid && sym_at_or_after(sym_started, symbol);
+      late_now = (sym_next_valid && !sym_at_or_after(symbol, sym_next))
+                 || (sym_started_valid && sym_at_or_after(sym_started, symbol));
       next_now = sym_next_valid && sym_next == symbol && sym_window;
       hold_low_history = {hold_low_history[SKEW-1:0], !cfg_hold};
       late_history = {late_history[SKEW-1:0], late_now};
@@ -836,7 +844,8 @@ module srsf_ru_tb;
               $display("cycle %0d: tlast of symbol %0d racing its start taken first", cycle, symbol);
           end else if (flags[F_LATE]) begin
             if (late_history == '0)
-              fail($sformatf("section %0d accepted as late before its symbol started", symbol));
+              fail($sformatf("section %0d accepted as late though it is not before the next symbol",
+                             symbol));
           end else begin
             if (late_now)
               fail($sformatf("bench: section %0d is late but its vectors say it is not", symbol));
