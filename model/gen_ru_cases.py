@@ -150,7 +150,8 @@ class Case:
         self.sections.append(dict(first=first, count=beat_count, symbol=0, flags=FLUSH))
 
     def section(self, symbol, res_in, tag=None, late=False, wait=None, block=0, gap=0,
-                hold=False, early=False, absent_beat=None, race=None, ahead=False, reset_beat=None):
+                hold=False, early=False, absent_beat=None, race=None, ahead=False, reset_beat=None,
+                copy=False):
         symbol &= 0xFF
         self.used.add(symbol)
         flags = 0
@@ -197,6 +198,9 @@ class Case:
             if race is not None:
                 flags |= RACE | (AHEAD if ahead else 0)
                 record["race"] = race & 0xFFFFFFFF
+        if copy:
+            assert symbol in self.delivered and not late and absent_beat is None
+            flags |= RACE
         if reset_beat is not None:
             assert 0 < reset_beat < len(beats)
             flags |= RESET
@@ -207,7 +211,7 @@ class Case:
         if reset_beat is not None:
             self.reset_state()
             self.epoch += 1
-        elif not late and absent_beat is None:
+        elif not late and absent_beat is None and not copy:
             self.delivered[symbol] = delivered
         return delivered
 
@@ -766,8 +770,17 @@ def case_header_only():
     case.start(157, 8, 4, 8, present=False, sync=True)
     case.start(158, 8, 4, 8)
 
+    # a second header alone of a symbol, taken once the first has ended, ends in the cycle in
+    # which the symbol starts with this RU taking part at the smaller gaps and after it at the
+    # larger ones; either way its slice is freed
+    for k in range(6):
+        tag = case.rng.getrandbits(32)
+        case.section(160 + k, [], tag=tag, gap=40)
+        case.section(160 + k, [], tag=tag, gap=k, copy=True)
+        case.start(160 + k, 8, 4, 8)
+
     # a core reset inside a section, and a header alone first again
-    case.exact(159, wait=case.started(), reset_beat=2)
+    case.exact(166, wait=case.started(), reset_beat=2)
     case.cfg_write(0, 2, 0, 8)
     case.section(40, [])
     case.exact(41)

@@ -970,6 +970,9 @@ module srsf_ru_tb;
             fail($sformatf("symbol %0d started on sym_ready without a complete slice", sym_start_sym));
           else
             m_state[slot] = CORRELATE;
+          for (int i = 0; i < MODEL_SLOTS; i++)
+            if (m_state[i] == READY && m_sym[i] == sym_start_sym)
+              m_state[i] = FREE;
         end else begin
           slot = find_slot(FILL, sym_start_sym);
           if (slot < 0)
