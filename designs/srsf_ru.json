@@ -34,7 +34,8 @@
       "+test=late",
       "+test=handshake",
       "+test=reset",
-      "+test=window"
+      "+test=window",
+      "+test=header_only +seed=21"
     ]
   },
   "spec": "doc/specification.rst",
