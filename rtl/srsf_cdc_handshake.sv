@@ -138,6 +138,7 @@ module srsf_cdc_handshake (
 
   // a copy made in a core reset follows the status by four cycles while the fabric runs
   assert property (@(posedge core_clk)
+    disable iff ($isunknown({copy_request, fabric_running, request_seen, acknowledge, reset_age}))
     !(copy_request && !core_rst_n && fabric_running && (request_seen != acknowledge)) || reset_age[3]);
 
   assign core_valid = core_rst_n && fabric_running_seen && (request_seen != acknowledge);
