@@ -1281,14 +1281,19 @@ def lagging_ru(case, bank):
     wait_started(case, 112)
 
 
-def missing_first(case, bank, delay=0):
-    """RU0 leaves out 39 after a reset. RU1 to RU3 send their first headers delay cycles after
-    RU0's, so that 39 starts without RU0 when all four arrive in one cycle and is late otherwise."""
+def start_together(case):
+    """The discarded first sections, then every RU's next header offered in one cycle."""
     case.start_traffic()
     together = case.flag()
     case.ahb.append("I 20")
     case.ahb_set(together)
     case.ru_wait(together)
+
+
+def missing_first(case, bank, delay=0):
+    """RU0 leaves out 39 after a reset. RU1 to RU3 send their first headers delay cycles after
+    RU0's, so that 39 starts without RU0 when all four arrive in one cycle and is late otherwise."""
+    start_together(case)
     gains = ru_gains(case, bank, active=1)
     symbols = {number: sections_for(case, number, bank, gains) for number in (39, 40, 41)}
     first = m.first_next_symbol([40] + [None if delay else 39] * 3)
@@ -1314,13 +1319,30 @@ def missing_first(case, bank, delay=0):
     wait_started(case, 41)
 
 
-def case_first_symbol(parts=("lag", "missing", "behind")):
+def across_pairs(case, bank):
+    """The first headers carry 41 but for RU2's 40, which the pick across the RU pairs finds:
+    40 starts with RU2 alone, the others being missing, then 41 with all four."""
+    start_together(case)
+    gains = ru_gains(case, bank, active=1)
+    symbols = {number: sections_for(case, number, bank, gains) for number in (40, 41)}
+    firsts = [41, 41, 40, 41]
+    assert m.first_next_symbol(firsts) == 40
+    for r in range(m.RU_COUNT):
+        case.send(r, symbols[firsts[r]][r])
+    case.send(2, symbols[41][2])
+    case.symbol(40, [symbols[40][r] if firsts[r] == 40 else None for r in range(m.RU_COUNT)])
+    case.symbol(41, symbols[41])
+    wait_started(case, 41)
+
+
+def case_first_symbol(parts=("lag", "missing", "behind", "across")):
     """With no timeout, an RU that lags after a reset, and RU0 leaving out the first symbol
     after a core reset, hold up nothing. The first headers that arrive a cycle after RU0's
-    are late."""
+    are late, and the earliest first header may be any RU's."""
     case = Case("first_symbol", 26)
     plans = {"lag": lagging_ru, "missing": missing_first,
-             "behind": lambda case, bank: missing_first(case, bank, delay=1)}
+             "behind": lambda case, bank: missing_first(case, bank, delay=1),
+             "across": across_pairs}
     for k, part in enumerate(parts):
         if k:
             case.core_reset()
