@@ -63,3 +63,39 @@ proc split_long_bus_nets { long } {
   }
   utl::info FLW 978 "[llength $long] long nets of the pass-through bus split halfway"
 }
+
+# The bus enters on the west edge and its first registers stand in the first
+# channel, some 120 um away over u_ru0. Port buffers of the default size
+# drove that wire with 230 ps of slew in sign-off's extraction, 12 ps slower
+# than the flow read, and left the first registers 7.5 ps short in flat
+# timing. Port buffers whose net spans more than PASSTHRU_INPUT_SPAN are
+# upsized after placement.
+proc upsize_bus_input_buffers { } {
+  if { ![info exists ::env(PASSTHRU_INPUTS)] } { return }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::env(PASSTHRU_INPUT_BUFFER)]
+  set upsized 0
+  foreach bterm [$block getBTerms] {
+    if { ![string match $::env(PASSTHRU_INPUTS) [$bterm getName]] } { continue }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if { ![regexp {^BUF} [[$inst getMaster] getName]] } { continue }
+      set output [$inst findITerm Y]
+      if { $output eq "NULL" || [$output getNet] eq "NULL" } { continue }
+      lassign [$output getAvgXY] found x0 y0
+      set span 0.0
+      foreach load [[$output getNet] getITerms] {
+        lassign [$load getAvgXY] found x y
+        if { $found } {
+          set span [expr {max($span, (abs($x - $x0) + abs($y - $y0)) / double($dbu))}]
+        }
+      }
+      if { $span > $::env(PASSTHRU_INPUT_SPAN) } {
+        $inst swapMaster $master
+        incr upsized
+      }
+    }
+  }
+  utl::info FLW 979 "$upsized port buffers of the pass-through bus upsized to $::env(PASSTHRU_INPUT_BUFFER)"
+}

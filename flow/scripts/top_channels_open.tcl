@@ -10,6 +10,7 @@ source $::env(PROJECT_DIR)/flow/scripts/place_repair.tcl
 # the placement repair rebuffers the bus, so its long nets are split after it
 source $::env(PROJECT_DIR)/flow/scripts/passthru_bus.tcl
 split_long_bus_nets [long_bus_nets [passthru_bus_nets]]
+upsize_bus_input_buffers
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

@@ -40,6 +40,10 @@ export TOP_PASSTHRU = u_passthru
 # read 349 ps of slew at the end of a 245 um one that the flow read at 12 ps
 export PASSTHRU_MAX_SPAN = 200
 export PASSTHRU_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
+# port buffers of the bus whose net spans more than this, um, get the larger cell
+export PASSTHRU_INPUTS = upb_in_*
+export PASSTHRU_INPUT_SPAN = 60
+export PASSTHRU_INPUT_BUFFER = BUFx6f_ASAP7_75t_L
 # rows of the pass-through fences in the channels, um: the bus pins stand at
 # y = 160.7 to 193.6 um on the west and east edges
 export TOP_PASSTHRU_ROWS = 150.12 195.48
