@@ -41,9 +41,10 @@ core chosen: 2,069 sites x 700 rows                    111.726 x 189.000 um (21,
 die with a 1.08 um margin (four rows) on each side     113.886 x 191.160 um
 =====================================================  =========================================
 
-The outline was set from the first synthesis, and the 8efc604 netlist still
-fits it. After placement its cells take 7,712 um2, or 49.8% of the
-15,498 um2 of core beside the banks.
+The outline was set from the first synthesis, and the netlist of the RTL
+frozen at ca83e25 still fits it: 6,977.0 um2 of cells (51,627) and 7,422.4 um2
+with scan flops need 21,033 um2 at 62%. After placement its cells take
+7,770 um2, or 50.1% of the 15,498 um2 of core beside the banks.
 
 The height of 700 rows is kept from the plan's estimate (114 x 189 um),
 because it holds a column of four banks (168 um) with their gaps and about

@@ -170,8 +170,9 @@ address           name             access  reset           fields
 ================  ===============  ======  ==============  ====================================================
 
 ``b`` is 0 or 1. The counters are cleared by a core reset only. SHORT, LONG
-and LATE count within eight cycles of the section's tlast, SYMBOLS and
-MISSING at the symbol's start, and SKIPPED at the skip. A write of a
+and LATE count within eight cycles of the section's tlast (of the section's
+end for a header beat with tlast), SYMBOLS and MISSING at the symbol's start,
+and SKIPPED at the skip. A write of a
 value outside a field's range (RE_COUNT, UE_COUNT, WINDOW) is answered with
 ERROR and changes nothing. Bits that the table does not name read 0 and are
 ignored on write.

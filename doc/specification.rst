@@ -404,24 +404,20 @@ is taken at 5 mW.
 RTL freeze
 ----------
 
-The RTL is frozen as ``rtl/`` stands at commit ff668ad. After freeze an RTL
-change needs a reason from a report, a review or a failing test. The first
-full pass through routing and sign-off at both levels called for no RTL
-change. Its one functional failure, an assertion of ``srsf_ru_ctrl`` in the
-top's netlist simulation from random starts, came from the testbench judging
-the design before its reset had acted, and the testbench was changed. The
-top's remaining timing misses lie in the wiring of the band and of the
-pass-through bus.
+The RTL is frozen as ``rtl/`` stands at commit ca83e25. After freeze an RTL
+change needs a reason from a report, a review or a failing test. The RTL
+changed after its first freeze (ff668ad) only for faults that failing
+testbench runs showed.
 
 =====================  =============  ======  =================  ===================  ==============================
 level                  cells at       flops   macros             outline (um)         utilization, routed
                        synthesis
 =====================  =============  ======  =================  ===================  ==============================
-``srsf_ru``, LANES 8   51,303         6,108   8 SRAM             113.886 x 191.16     53.2% beside the macros,
-                                                                                      65.6% of the core with them
-``srsf_top``           43,641         14,992  8 SRAM,            504.414 x 252.207    32.8% beside the macros and
-                                              4 ``srsf_ru``                           partitions, 82.4% with them
-whole design           248,853        39,424  40 SRAM
+``srsf_ru``, LANES 8   51,627         6,110   8 SRAM             113.886 x 191.16     51.6% beside the macros,
+                                                                                      64.5% of the core with them
+``srsf_top``           44,052         15,000  8 SRAM,            504.414 x 252.207    30.4% beside the macros and
+                                              4 ``srsf_ru``                           partitions, 81.8% with them
+whole design           250,560        39,440  40 SRAM
 =====================  =============  ======  =================  ===================  ==============================
 
 The cell counts are those of synthesis, before scan, the clock trees and
