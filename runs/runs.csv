@@ -78,3 +78,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 025-spare-cells D srsf_top,grt,-3.73,,9.95,8,,
 026-release-1.3 srsf_ru,final,6.1,0.0,7.7,,0,8140
 026-release-1.3 srsf_top,final,18.9,0.0,8.8,8,0,10123
+027-rtl-repairs srsf_ru,final,3.0,0.0,9.5,,0,8004
+027-rtl-repairs srsf_top,final,13.1,0.0,9.6,20,0,9988
