@@ -168,7 +168,9 @@ clean clone that ran ``make signoff`` (runs/018), and a clean clone of the
 build (runs/022). A clean clone of the 1.2 release commit 7575032 passed 15 of
 15 in 52 minutes, beside the release build (runs/024), and one of the 1.3
 release commit e06afbf 15 of 15 in 43 minutes, beside the release build
-(runs/026).
+(runs/026). A clean clone of 78cbdc3, whose RTL, constraints and flow are
+those of the build of run record 027, passed 15 of 15 in 75 minutes, at a
+lower priority than that build's sign-off runs.
 
 Own checks
 ----------

@@ -144,9 +144,10 @@ work, medium that a requirement is at risk or a large rework would follow.
      - A section that arrives after its symbol timed out never qualifies for
        tlast, so its RU port blocks for good.
      - high
-     - Sections at or before the last started symbol are accepted through
-       tlast, discarded and counted as late; a partial slice of a symbol that
-       started without its RU is freed.
+     - Sections at or before the last started symbol, or before the next
+       symbol once it is known, are accepted through tlast, discarded and
+       counted as late; a partial slice of a symbol that started without its
+       RU is freed.
      - top bench ``+test=sections`` (timeout, then the late section);
        partition bench ``+test=late`` and ``+test=window`` (a header alone
        accepted as the start without its RU arrives)

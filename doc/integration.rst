@@ -8,7 +8,10 @@ two clocks, two resets, the scan controls, a bump array on its M9 mesh and
 the signal interfaces described in the interface chapter. This chapter gives
 what the chip team needs to place, feed, clock, test and time the block.
 
-Every measured figure below comes from the whole sign-off runs and the own
+The section Changes from 1.3 and the list of open items at the end of
+this chapter give the figures of the build of c68cbde (run record 027),
+which mends six faults of the RTL and is not a release. Every other
+measured figure below comes from the whole sign-off runs and the own
 checks of the release build of 1.3 (commit e06afbf, ``make signoff`` from a
 clean clone, run record 026) and names the run that made it. ``make views``
 ran in the same clone on the release databases. The sign-off runs are
@@ -19,6 +22,64 @@ release build of f434ff7 (run record 022). Figures of 1.0 come from the
 clean build of 671b307, which equals 1.0, or from the build of 8efc604
 where the text names it. Figures that rest on the typical-only view of
 ``fakeram_256x64`` are estimates, and the tables say so.
+
+Changes from 1.3
+----------------
+
+The build of c68cbde (run record 027) mends six faults of the RTL that
+failing testbench runs showed, and lays both levels out again. It is not a
+release. The pins, the floorplan, the power grid and the constraints are
+those of 1.3. The chip sees these changes in the block's behaviour:
+
+* A section before the symbol that starts next is late once that symbol is
+  known, also before the first start after a reset. Such a section ends at
+  its ``tlast`` and is counted in LATE, where in 1.3 its RU could stall.
+* After a reset the first symbol to start is the earliest of the headers
+  accepted in the first cycle that has any, not the lowest-numbered RU's.
+* A skip goes to the earliest of the symbols in fill and counts once in
+  SKIPPED, whatever its number.
+* A header beat with ``tlast`` is taken into a slice as any header is, and
+  its section ends short once the ``tlast`` rule allows.
+* A write of the bank that new headers take, made before the first header
+  after a reset, holds headers back for about eight core cycles, as a
+  commit does. A pending commit puts both banks in use from its write on.
+* In a core reset the crossing copies the acknowledge four core cycles
+  after the status rises, so the fabric side always answers an access that
+  the reset cut with ERROR.
+
+Besides the new netlists, the layout differs from 1.3 in one way. The
+pass-through bus's port buffers whose net spans more than 60 um are BUFx6f
+(235 of 258), because the first registers stand in the first channel,
+about 120 um from the west pins. The flow's ECO stage also fails now on
+any violation in its router's report.
+
+The 1.3 column comes from the release build of e06afbf (run record 026)
+and the other from the build of c68cbde (run record 027). The top's clock
+insertion moved by at most 1.6 ps, so a chip balanced against 1.3 stays
+balanced.
+
+============================================  =============  =====================  =================================
+figure                                        1.3            c68cbde                run
+============================================  =============  =====================  =================================
+partition power at the workload, TT           73.32 mW       73.02 mW               ``srsf_ru-final``, ``power``
+partition logic power, macros aside           33.23 mW       32.94 mW               ``srsf_ru-final``, ``goals``
+top's own logic power                         26.20 mW       25.16 mW               ``srsf_top-final``, ``goals``
+block logic power (4 x partition + top)       159.1 mW       156.9 mW               both runs
+block power at the workload, TT               359.49 mW      357.23 mW              ``srsf_top-final``, ``power``
+partition worst setup, ``func`` SS            +6.08 ps       +3.04 ps               ``srsf_ru-final``, ``slack``
+partition worst hold, ``func`` FF             +7.7 ps        +9.5 ps                ``srsf_ru-final``, ``slack``
+top worst setup, ``func`` SS                  +18.9 ps       +13.1 ps               ``srsf_top-final``, ``slack``
+top worst hold, ``func`` FF                   +8.8 ps        +9.6 ps                ``srsf_top-final``, ``slack``
+flat worst setup and hold, ``func``           +7.7, +7.8 ps  +2.4, +9.6 ps          own flat timing
+insertion delay of the partition's slow view  217.6 ps       220.2 ps               partition abstract
+partition ``core_clk`` mean insertion, SS     213.6 ps       209.6 ps               ``srsf_ru-final``, ``clocks``
+top ``core_clk`` mean insertion, SS           348.5 ps       348.7 ps               ``srsf_top-final``, ``clocks``
+top ``core_clk`` mean insertion, TT           274.6 ps       276.0 ps               ``srsf_top-final``, ``clocks``
+top ``core_clk`` mean insertion, FF           235.8 ps       237.4 ps               ``srsf_top-final``, ``clocks``
+top global route, gcell edges over capacity   8              20, none in a channel  flow's global route
+top cell area                                 10,123 um2     9,988 um2              ``srsf_top-final``, ``placement``
+own IR check, top's own cells, VDD and VSS    1.67%, 1.54%   1.44%, 1.53%           own IR check
+============================================  =============  =====================  =================================
 
 Changes from 1.2
 ----------------
@@ -1223,9 +1284,9 @@ report as PASS. The top's ECO stage repaired in one round, from setup
      - 6,633
      - at most 7,000
 
-The block is not signed off while the ``ir`` row below stands in
-``signoff/pending``. The other two items have no row there and do not hold
-up sign-off.
+The items below are those of the build of run record 027. The block is
+not signed off while the ``ir`` row stands in ``signoff/pending``. The
+other items have no row there and do not hold up sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -1234,13 +1295,16 @@ up sign-off.
      - figure
      - effect on integration
    * - top static IR drop (``srsf_top-final:ir``, a ``tool:`` row)
-     - 3.18% on VDD and 3.47% on VSS against the top's 2.0%, with each partition's 73.32 mW drawn at one node at its centre
-     - none expected. The own check, which draws each partition through its 1,820 via stacks of each rail, reads the top's own cells at 1.67% and 1.54%, and the bump array above is the one to provide.
-   * - ``make band-units`` on the top's final layout
-     - fails on one global-route gcell edge over capacity in the first channel, at (129.4, 194.4) um in the router's report, just below the channel's blocked top rows. No cell of the sorter, the energy sum, the threshold registers or the sequencer stands in a channel or a strip.
-     - none. Sign-off ``routing`` found no violation in the routed layout.
+     - 3.17% on VDD and 3.46% on VSS against the top's 2.0%, with each partition's 73.02 mW drawn at one node at its centre
+     - none expected. The own check, which draws each partition through its 1,820 via stacks of each rail, reads the top's own cells at 1.44% and 1.53%, and the bump array above is the one to provide.
+   * - top tests in the extra bench
+     - the seven runs of the top's extra bench, five of them the tests of the six RTL repairs, count in sign-off's coverage and mutants but not in a release run, since the top's main list holds its maximum of twelve runs
+     - none on the design. A release run does not run them. Of the repairs, the main runs check the crossing's, through its design assertion, and the partition's main list checks the header-only section.
+   * - flat setup margin
+     - +2.4 ps at ``func`` SS, from ``ru2_axis_tlast`` to the partition's tready register ``u_ingress.ready_last``
+     - the chip's own flat timing should read this path with its real RU drivers.
    * - surviving mutants
-     - partition, all kinds: 3 of 30 (2, 20 and 29, the reset net ``gen_lane[0].u_lane.rst_n`` stuck at 1 where it resets ``u_read_path.t_valid``, ``u_read_path.addr_read`` and the square gate of lane 7). Partition, control: 1 of 20 (91, ``in_reset`` of ``gen_lane[4].u_lane.u_clock_gate`` inverted). Top, all kinds: 1 of 30 (6, a constant bit inverted in ``u_ru0.u_hold_port.hold_slice``). Top, control: 2 of 20 (92, ``in_reset`` of ``u_ru3.gen_lane[0].u_lane.u_square_gate`` stuck at 0, and 106, ``u_ru0.u_energy_out.sending`` stuck at 1).
+     - partition, all kinds: 3 of 30 (2, 21 and 30, the reset net ``gen_lane[0].u_lane.rst_n`` stuck at 1 where it resets ``u_read_path.t_valid``, ``u_read_path.addr_read`` and the square gate of lane 7). Partition, control: 1 of 20 (91, ``in_reset`` of ``gen_lane[4].u_lane.u_clock_gate`` inverted). Top, all kinds: 1 of 30 (6, a constant bit inverted in ``u_ru0.u_hold_port.hold_slice``). Top, control: 2 of 20 (92, ``in_reset`` of ``u_ru3.gen_lane[0].u_lane.u_square_gate`` stuck at 0, and 105, ``u_ru0.u_energy_out.sending`` stuck at 1).
      - none. Both levels are above the limits of 85% and 70%.
 
 Sign-off leaves some ground unchecked, and these limits hold for both runs.
