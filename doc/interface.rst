@@ -123,10 +123,14 @@ The slave accepts 32-bit accesses (``ahb_hsize`` 2) aligned to a word. Every
 other size, an unaligned address and an unmapped address are answered with
 ERROR. ``ID`` and ``FSTATUS`` are answered in the fabric domain with no wait
 state. Every other address is a core resource: the access crosses to the core
-domain, and ``ahb_hreadyout`` is low until the answer returns (about 9 fabric
-cycles). An ERROR is the two-cycle AMBA response. While the fabric side sees
-the core in reset, every access to a core resource is answered with ERROR and
-nothing is written. A write to a read-only register is ignored with OKAY.
+domain, and ``ahb_hreadyout`` is low until the answer returns. At the
+function periods, for an access alone on the bus, that is 7 to 9 fabric
+cycles; 11 for an accepted COMMIT and for a write that holds new headers back
+(section Where requests meet), and 13 for such a write of BSEQ, which waits
+until the table write is done. An ERROR is the two-cycle AMBA response. While
+the fabric side sees the core in reset, every access to a core resource is
+answered with ERROR and nothing is written. A write to a read-only register
+is ignored with OKAY.
 
 Register map
 ------------

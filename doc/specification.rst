@@ -333,7 +333,7 @@ partitions, over a registered tree of equal depth. ``fabric_rst_n`` is the AHB
 reset, which the system releases synchronously to ``fabric_clk``, so the
 fabric logic takes it directly. A clock gate's enable is ORed with its
 domain's reset, so gated registers are reset too. The pass-through stages and
-the held registers of the crossing have no reset (listed exceptions, below).
+some registers of the crossing have no reset (listed exceptions, below).
 
 Each reset must stay asserted for at least 16 cycles of ``core_clk`` and 16
 cycles of ``fabric_clk`` (23 ns at the functional clocks), which covers the
@@ -381,8 +381,10 @@ registers                           reason
 crossing's held address, data and   no reset, so that a reset on one side cannot change an access that
 read data                           the other side is using
 core side of the crossing: request  no reset: the core follows the live request during its own reset
-synchronizer and acknowledge        and loads the acknowledge with it, so that the toggles agree when
-                                    the reset ends
+and fabric-reset synchronizers,     and loads the acknowledge with it, so that the toggles agree when
+and acknowledge                     the reset ends; and the core keeps its view of the fabric reset
+                                    through its own reset, so that a core reset copies the
+                                    acknowledge only after its status
 ==================================  ==================================================================
 
 Floorplan
