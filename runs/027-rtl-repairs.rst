@@ -164,3 +164,9 @@ A clean clone of 78cbdc3, whose RTL, constraints and flow are those of
 this build, passed CI 15 of 15 in 75 minutes, at a lower priority than the
 sign-off runs. Not run: a release run, ``make signoff`` from a clean
 clone, and the flow of earlier releases.
+
+The ``ir`` check alone (``signoff run signoff/srsf_top.toml --only ir``,
+output in a folder of its own, sign-off command 1.6d) ran again at 23a9d0e
+on this build's files, whose later commits change documents only: VDD
+3.166% at ``u_ru3`` and VSS 3.457% at ``u_ru2``, the same nodes and
+figures as above, in 725 s.

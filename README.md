@@ -99,7 +99,8 @@ Open:
   the nearest row carries 55 to 56% on VDD and 47 to 48% on VSS
   (`make ir-feed-share`). The own check (`make own-ir-top`) draws each
   partition's current through its stacks and stands in for that part.
-  Tried again on this build, the command reads as before.
+  Tried again at 23a9d0e on this build's files (sign-off command 1.6d,
+  runs/027), the command reads as before: VDD 3.166%, VSS 3.457%.
 - The top's new tests stand in its extra bench, because its main list
   holds its maximum of twelve runs. Sign-off's coverage and mutants run
   them, but a release run does not.
