@@ -363,9 +363,10 @@ toggle and the core side an acknowledge toggle. The fabric issues a request
 only when its synchronized copy of the acknowledge equals its request, and the
 core executes a request when its synchronized copy of the request differs
 from its acknowledge, then sets the acknowledge equal to it. The fabric
-clears its request toggle in reset. While the core is in reset, or sees the
-fabric in reset through a synchronizer, it copies the synchronized request to
-its acknowledge without executing. The toggles therefore agree after any
+clears its request toggle in reset. During a core reset, from four cycles
+after the core's reset status has risen, and whenever the core sees the
+fabric in reset through a synchronizer, the core copies the synchronized
+request to its acknowledge without executing. The toggles therefore agree after any
 combination of resets, and an access is never repeated. The held address,
 data and read-data registers have no reset, so a reset can neither start nor
 corrupt an access.
